@@ -194,7 +194,9 @@ code of the channel: G1 is x^10 + x^3 + 1 started at all ones, G2 is x^10 + x^9
 + x^8 + x^6 + x^3 + x^2 + 1 started at the channel's ``CODE_SEED`` (non-zero),
 each shifted once per chip with stage 10 as output, and ``code[j]`` is the XOR
 of the two outputs for chip ``j``. Chip 0 is the XOR of the two start states'
-stage 10 bits.
+stage 10 bits. A shift moves stage ``n`` to stage ``n + 1`` and puts the XOR of
+the tapped stages (3 and 10 for G1; 2, 3, 6, 8, 9 and 10 for G2) into stage 1.
+Bit ``i`` of ``CODE_SEED`` is G2 stage ``i + 1``, so bit 9 is the output stage.
 
 A channel start (``CH_START``, or the time base starting) sets ``theta``,
 ``phi`` and ``m`` to 0, the code to chip 0, the frequencies to ``CARR_INIT``
@@ -320,6 +322,10 @@ read word is sampled in the core when its request reaches it, about ten core
 cycles after the edge that ends the command or the previous word. A write frame
 cut short by ``spi_cs_n`` loses its partial word.
 
+``HOP_DATA`` reads fetch the word at ``HOP_ADDR`` ahead of time without side
+effect, and ``HOP_ADDR`` advances only once a word has gone out in full, so a
+word cut by ``spi_cs_n`` is read again in the next frame.
+
 ``MEAS_DATA`` reads burst. The FIFO's read pointer advances on the edge at
 which the host samples bit 0 of a word, and the next word is loaded on that
 edge. A frame cut before that edge leaves the word in the FIFO, and the next
@@ -417,7 +423,7 @@ Registers
      - ``HOP_ADDR``
      - RW
      - 0
-     - [7:0], advances after each ``HOP_DATA`` access
+     - [7:0], advances after each ``HOP_DATA`` word sent or received in full
    * - 0x0F
      - ``HOP_DATA``
      - RW
