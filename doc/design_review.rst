@@ -1,0 +1,240 @@
+Lensing-PLR design review
+=========================
+
+Before design work the plan was taken through concrete cases: area and pin
+counts against the floorplan, timing budgets across clock boundaries and
+corners, the clock and power plans, and the design's own hazards. Each row
+below is a case that failed, with the fix now in the plan or the Lensing-PLR
+interface and the run that covers it. Rows 23 to 27 come from a second reading
+of the plan. A row marked open has no covering run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 36 12
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - With the lane count chosen to land nearest 31,000 cells, four lanes
+       that synthesize 7% over (33,500 cells) become three. That gives 12
+       channel updates per sample against 16, and four of the 16 channels that
+       the memories hold are never served.
+     - serious
+     - ``LANES`` is fixed at 4. An overrun corrects the planned size, never the
+       channel count.
+     - workload (channel updates per sample at least 16)
+   * - 2
+     - In all-slot operation with a 16-slot frame a channel dumps 16 times a
+       frame. The 3-bit dump index wraps, slot 8 overwrites slot 0 and the
+       loop sums the wrong eight slots. A four-frame epoch in hopping
+       operation sums four stale entries.
+     - serious
+     - An epoch is exactly eight dumps of every channel, eight frames when
+       hopping and eight slots in all-slot operation. The dump index and
+       buffer bit come from the time base.
+     - workload, hopping
+   * - 3
+     - With 512-sample slots in all-slot operation, 64 words arrive every
+       123 us and need 16.8 MHz of sustained SCK. At 10 MHz the FIFO
+       overflows within 1.2 ms.
+     - serious
+     - Slots are at least 1,024 samples (64 words every 246 us, drained at
+       8.4 MHz or more), and ``DECIM`` thins the records for slower hosts.
+     - workload
+   * - 4
+     - A FIFO with two free entries stores half a record, and every later
+       record is read two words out of step. A word cut off by ``spi_cs_n``
+       after 20 bits is lost.
+     - serious
+     - A record is written only when four entries are free, otherwise it is
+       dropped whole and counted. A cut word stays in the FIFO and is sent
+       again. Word 0 carries a marker, the channel, the epoch count and a
+       start flag.
+     - meas_fifo
+   * - 5
+     - SRAMs start with random contents in gate-level runs, so the first
+       update after ``rst_n`` reads random loop integrators. After a core
+       reset the loop carries on from old state while the lanes restart.
+     - serious
+     - Valid bits in flip-flops for every loop-state and accumulation entry,
+       cleared by ``rst_n`` and the core reset. A channel's first update uses
+       the host's initial values.
+     - reset_random, reset_core
+   * - 6
+     - A core reset that clears only the measurement FIFO's write pointer
+       (read side idle, no SCK) shows the reader 475 words after two SCK edges,
+       all stale. A cleared epoch toggle sends a false ``epoch`` pulse.
+     - serious
+     - Both ends of every crossing are reset by ``rst_n`` alone. The core
+       reset stops measurement writes and the read side flushes itself in its
+       next frame. A toggle receiver reset alone loads the synchronized value.
+     - reset_core
+   * - 7
+     - ``rst_n`` released while ``spi_cs_n`` is low lets the SPI logic leave
+       reset between SCK edges. The rest of the current word is decoded as a
+       new command, possibly a write to ``CTRL``.
+     - serious
+     - ``spi_en``, set once the synchronized ``spi_cs_n`` has been seen high,
+       releases the SPI domain's reset. The minimum ``spi_cs_n`` high time is
+       specified.
+     - reset_rst_n, reset_spi
+   * - 8
+     - With dumps served before reads, the first channel of an all-slot epoch
+       waits behind 15 dumps and its NCO update lands 55 to 58 cycles after its
+       dump.
+     - serious
+     - Loop reads go first, since a dump register holds its sums for at least
+       4,096 cycles. The limit of 56 applies to updates that waited for no
+       other channel, and the planned pipeline takes 49.
+     - workload (NCO update latency at most 56)
+   * - 9
+     - At 53% utilization the core is about 1,572 um, not 1,600. The FIFO and
+       loop state A on the north edge left 5 um between their halos, and a
+       south row with a 40 um gap needed 1,597 um.
+     - serious
+     - A new arrangement, stated from the core edges, that fits any core of
+       1,480 um or more: loop state B under A with an 80 um register channel,
+       the FIFO on the east edge at mid height, accumulation 2 over the south
+       row with a 160 um channel.
+     - floorplan check (scripts/check_floorplan.py)
+   * - 10
+     - Two SRAMs rotated to face west would have their Metal4 supply stripes
+       parallel to the horizontal Metal5 straps, so two of the seven macros
+       would reach no grid.
+     - serious
+     - Every SRAM is placed R0 or MX.
+     - floorplan check (scripts/check_floorplan.py), sign-off grid and ir
+   * - 11
+     - A scheduler that reads seeds at the frame start mis-gates the first
+       five samples of slot 0. A frame count that wraps every epoch repeats the
+       hop sequence.
+     - minor
+     - Frame F+1 is computed during frame F into a second bank, from a 32-bit
+       frame number that the host can load.
+     - hopping
+   * - 12
+     - In the first frame after a reset no burst slots exist yet, so every
+       channel accumulates slot 0.
+     - minor
+     - The time base starts only once frame 0's burst slots are computed.
+     - reset_core, hopping
+   * - 13
+     - A slot length changed from 2,048 to 512 while the count stands at
+       1,000 runs the compare past its end.
+     - minor
+     - Settings are shadowed, taken at a frame boundary and compared with
+       greater-or-equal.
+     - settings
+   * - 14
+     - A 65,535-sample slot with a strong signal reaches 65,535 x 192, beyond
+       2^23, and wraps a 24-bit accumulator.
+     - minor
+     - Saturating accumulators.
+     - open
+   * - 15
+     - 4 x 7.518 ns is 30.072 ns, not the 30.075 ns sample period, so a core
+       that pops exactly every fourth cycle either starves or overflows.
+     - minor
+     - Pop on the FIFO level, at most once in four cycles. The workload run
+       uses a sample period of exactly four core periods and counts cycles
+       only while a sample waits.
+     - workload
+   * - 16
+     - A sample path reset that stops the time base makes every channel lose
+       code lock once it lasts 66 samples or more.
+     - minor
+     - The core keeps its cadence on zero samples with accumulation gated
+       off, so the time base and NCOs run on.
+     - reset_sample
+   * - 17
+     - In scan shift, the control-register resets and ``spi_cs_n`` clear or
+       toggle registers, and functional outputs on the sample and SPI trees
+       lie far from the scan port registers.
+     - minor
+     - ``test_mode`` masks every reset except ``rst_n`` and holds the
+       functional outputs. Chains start and end on the core clock tree.
+     - scan shift simulation, sign-off timing (shift)
+   * - 18
+     - SRAM clock-to-output is about 5.4 ns at the slow corner, so any logic
+       before the first register, or a 1.3 mm route, misses the 7.5 ns period.
+     - minor
+     - Every SRAM output is captured within about 300 um with no logic ahead,
+       and each SRAM clock branch arrives within 0.3 ns of those registers.
+     - sign-off timing
+   * - 19
+     - SRAM hold at the slow corner (1.08 ns on data, 0.85 ns on address)
+       needs about 1,000 delay cells, many of them in the register channels.
+     - minor
+     - Room for them is kept in the channels and in the area estimate.
+     - sign-off timing (hold at every corner)
+   * - 20
+     - The output pads' capacitance limit (2.1 pF at the slow corner) is below
+       the 10 pF board load, so all 13 outputs fail the electrical check.
+     - minor
+     - The pads' outside pins are held to the range of their Liberty tables
+       (about 4.4 ns of delay at 10 pF).
+     - sign-off timing (electrical limits)
+   * - 21
+     - The delay from a sample to the ``epoch`` pin varies with the input
+       FIFO's occupancy.
+     - minor
+     - The interface states the range, the fourth or fifth ``smp_clk`` edge
+       after the sample, no wider than two clocks.
+     - open
+   * - 22
+     - The clock trunk is about 1.6 mm of Manhattan route, not 1 mm.
+     - minor
+     - Length stated, insertion still estimated at 2.0 to 2.8 ns against
+       3.5 ns.
+     - insertion delay script
+   * - 23
+     - Nothing aligns the time base to the transmitters' frames or follows
+       drift. At 1 ppm of reference offset the gates slide 33 samples a second
+       and miss a 1,024-sample slot after about 31 s.
+     - serious
+     - ``SAMPLE_CORR``, a signed one-shot correction of -512 to 511 samples
+       applied to the last slot of a frame.
+     - open
+   * - 24
+     - No code phase is captured at a defined instant. Reading the running NCO
+       when the record is written spreads channels by 49 to 784 cycles in
+       all-slot operation, 184 samples or about 1.7 km.
+     - serious
+     - Each lane latches the channel's code and carrier phase on the sample
+       that ends its eighth dump, and that sample is the measurement time.
+     - workload, tracking
+   * - 25
+     - A channel retasked to another transmitter resumes the old loop state,
+       because only resets clear the valid bits.
+     - serious
+     - ``CH_START`` per channel, taken at an epoch start, clears the channel's
+       loop-state and accumulation valid bits and loads its initial values.
+     - settings
+   * - 26
+     - A new setting takes effect after the next frame's burst slots were
+       computed, and in mid-epoch. A frame length cut from 64 to 8 leaves a
+       burst in slot 40, which never comes, so the epoch lacks its eighth dump.
+     - serious
+     - All settings are latched together at the start of the frame before an
+       epoch start. The next frame's slots are computed with them, and they
+       apply at the epoch start.
+     - settings
+   * - 27
+     - A measurement word cut off after 31 bits is lost, because the read
+       pointer moved on the edge that shifted out bit 0, one edge before the
+       host sampled it.
+     - serious
+     - The read pointer advances on the edge at which the host samples bit 0,
+       with the next word prefetched for that edge.
+     - meas_fifo
+
+Several parts of the plan were worked through and held: the pad ring (16 pads
+a side need a 1,920 um die against about 2,290 um), the pad counts (37 signal,
+12 core supply and 15 I/O supply pads), the port budgets with 10 pF loads
+(smallest slack about 11 ns), the SPI read turnaround (read data loaded by SCK
+edge 13 at the latest), the lane's four-stage read-modify-write without a
+bypass, and the grid's current density (about 3 mA in a TopMetal1 strap
+against at least 19.8 mA allowed).

@@ -1,0 +1,774 @@
+Lensing-PLR plan
+================
+
+Lensing-PLR is the baseband of an underground positioning receiver. Samples of
+6-bit I and Q arrive from an external ADC at 33.25 MS/s on their own forwarded
+clock and cross into the 133 MHz core through a small asynchronous FIFO. The
+time base counts them into slots and frames. The hop scheduler regenerates
+every transmitter's burst slot for the next frame from its seed, so that each
+of the 16 channels accumulates only while its pseudolite is on the air. Four
+correlator lanes each serve four channels in turn, one channel per core cycle,
+and at every slot end a channel's six sums move into a dump register. The
+accumulation manager drains the dump registers into SRAM, and once a channel
+has eight dumps in an epoch the loop processor sums them, runs the code and
+carrier loops and writes the new NCO words back to the lane. It also writes a
+four-word measurement record into a two-port FIFO, which the host drains over
+SPI.
+
+The pins, registers and bit-exact behaviour are specified in the Lensing-PLR
+interface, which this plan does not repeat. The chip is one flat level,
+``plr_chip``, holding the 64-pad ring and ``plr_core``. No part of this plan
+has been through synthesis or layout yet, so every size, delay and power figure
+below is an estimate unless it names the run that made it.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Period
+     - Contents
+   * - ``clk``
+     - ``clk``
+     - 7.518 ns (133 MHz)
+     - everything not listed below
+   * - ``smp_clk``
+     - ``smp_clk``
+     - 30.075 ns (33.25 MHz), forwarded with the data
+     - write side of the input FIFO, ``agc_gain`` and ``epoch`` output
+       registers
+   * - ``spi_sck``
+     - ``spi_sck``
+     - 50 ns or more, runs only inside a transfer
+     - SPI shift register and command, read port of the measurement FIFO
+   * - ``scan_clk``
+     - ``clk``
+     - 40 ns (25 MHz), shift mode only
+     - every register
+
+The three functional clocks are asynchronous to each other. The core clock is
+four times the sample rate, but it comes from the ADC's reference along another
+path, so we assume no phase relation.
+
+There are two modes. In ``func`` both ``test_mode`` and ``scan_en`` are 0. In
+``shift`` both are 1, and the clock muxes (``plr_clock_mux``) inside
+``plr_clk_rst`` feed ``clk`` into the sample and SPI trees (``smp_clk_g`` and
+``spi_sck_g``), so all four chains shift on ``scan_clk``. Every clock gate is a
+``plr_clock_gate`` with its test enable on ``scan_en``. In ``shift``,
+``test_mode`` also bypasses the reset synchronizers, masks every reset except
+``rst_n`` and holds ``agc_gain``, ``epoch``, ``spi_miso`` and ``irq`` at their
+reset values. Every chain starts and ends on registers of the core clock tree.
+
+Crossings
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Scheme
+   * - samples, ``smp_clk``
+     - ``clk``
+     - asynchronous FIFO of 8 entries by 12 bits, Gray pointers through
+       ``plr_sync``
+   * - epoch start, ``clk``
+     - ``smp_clk``
+     - toggle and ``plr_sync``, then the output register
+   * - AGC gain word, ``clk``
+     - ``smp_clk``
+     - word held in ``clk``, qualified by a synchronized toggle
+   * - register request, ``spi_sck``
+     - ``clk``
+     - ``req_toggle`` through ``plr_sync``, address and data held
+   * - register response, ``clk``
+     - ``spi_sck``
+     - ``ack_toggle`` through ``plr_sync``, ``rdata`` held
+   * - measurement FIFO, ``clk``
+     - ``spi_sck``
+     - two-port SRAM, Gray pointers synchronized each way
+   * - core reset, ``clk``
+     - ``spi_sck``
+     - ``core_clear`` through ``plr_sync`` in the FIFO's read side
+   * - ``rst_n``
+     - ``clk``, ``smp_clk``
+     - ``plr_reset_sync``, asynchronous assertion, release after two flops
+   * - SPI reset release, ``clk``
+     - ``spi_sck``
+     - static (``spi_en``), changes only while ``spi_cs_n`` is high
+
+Because ``spi_sck`` runs only inside a transfer, anything synchronized into the
+SPI domain moves only on SCK edges. This is why a read has eight turnaround
+clocks after its command byte. Both ends of every crossing are reset by
+``rst_n`` alone. A toggle receiver whose own domain is reset alone loads the
+synchronized value instead of clearing, so it never reports a false event.
+
+Resets
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Signal
+     - Clears
+     - Keeps
+   * - chip
+     - ``rst_n``, giving ``clk_rst_n`` and ``smp_rst_n``
+     - everything, and sets ``CTRL.CORE_RESET``
+     - nothing
+   * - core
+     - ``CTRL.CORE_RESET``, giving ``core_clear``
+     - lanes, time base, scheduler, accumulation manager, loop processor, the
+       256 accumulation and 16 loop-state valid bits. Measurement writes stop
+       and the FIFO's read side flushes itself.
+     - registers, hop table, crossings, AGC
+   * - sample path
+     - ``CTRL.SAMPLE_RESET``, giving ``sample_clear``
+     - AGC. Popped samples are dropped and counted.
+     - time base, NCOs and loops, which run on zero samples with accumulation
+       gated off
+   * - SPI frame
+     - ``spi_cs_n`` high, giving ``spi_frame_rst_n``
+     - bit counter, command, shift register
+     - everything else
+   * - SPI domain
+     - ``spi_rst_n`` (``spi_en``)
+     - the whole SPI domain, FIFO read pointer included
+     - nothing
+
+The SPI domain has no free-running clock and so no synchronizer of its own.
+Instead ``spi_en``, a ``clk`` register cleared by ``clk_rst_n``, is set once
+the synchronized ``spi_cs_n`` has been seen high, and it is the SPI domain's
+reset. A ``rst_n`` release in the middle of a SPI frame therefore takes effect
+at the next frame, and bits of the current word are never decoded as a command.
+
+The core reset flushes the measurement FIFO from the read side. In the first
+SPI frame that sees the synchronized ``core_clear``, the read pointer is set to
+the synchronized write pointer, so no stale word is sent. No result depends on
+SRAM contents after a reset, because each loop-state entry and each
+accumulation entry has a valid bit in flip-flops and a channel's first update
+uses the host's initial values. The minimum length of each reset and the first
+access after it are given in the Lensing-PLR interface.
+
+Units and pipeline
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module, instance
+     - SRAM
+     - Work
+   * - clocks and resets
+     - ``plr_clk_rst``, ``u_clk_rst``
+     - none
+     - reset synchronizers, ``spi_en``, test clock muxes
+   * - sample interface
+     - ``plr_sample_if``, ``u_sample_if``
+     - none
+     - input FIFO, sample cadence, AGC, ``epoch`` and ``agc_gain`` outputs
+   * - hop scheduler
+     - ``plr_hop_sched``, ``u_hop_sched``, holding ``plr_timebase``
+       ``u_timebase``
+     - one 256x32
+     - time base, burst slots, per-channel strobes to the lanes
+   * - correlator lanes
+     - ``plr_lane``, ``g_lane[0..3].u_lane``
+     - none
+     - NCOs, code generators, early, prompt and late accumulation
+   * - accumulation manager
+     - ``plr_accum_mgr``, ``u_accum_mgr``
+     - three 256x48
+     - drains dump registers, serves the loop processor's reads
+   * - loop processor
+     - ``plr_loop``, ``u_loop``
+     - two 64x64
+     - discriminators, loop filters, NCO updates, records
+   * - measurement FIFO
+     - ``plr_meas_fifo``, ``u_meas_fifo``
+     - one two-port 256x32
+     - record storage from ``clk`` to ``spi_sck``
+   * - SPI and registers
+     - ``plr_spi``, ``u_spi`` and ``plr_regs``, ``u_regs``
+     - none
+     - SPI frames, register file, counters, ``irq``
+
+Time base
+~~~~~~~~~
+
+``plr_sample_if`` pops a sample whenever the input FIFO holds one and the last
+pop was at least four ``clk`` cycles earlier, and it marks the pop with
+``tick``. Since 4 x 7.518 ns is 30.072 ns against a sample period of 30.075 ns,
+pops follow the FIFO level rather than a fixed count, and the FIFO never fills.
+``plr_timebase`` counts samples within a slot and slots within a frame, and a
+32-bit frame number counts frames. Its counters hold the position of the next
+sample. Every channel's gate is therefore registered before its sample
+arrives, and the strobes to the lanes (``smp_valid``, ``gate``, ``dump``,
+``meas`` and ``start``) leave registers in the cycle after ``tick``.
+
+All settings (slot and frame length, all-slot mode, enables, ungated bits,
+pending ``CH_START`` bits and a pending frame number) are latched together at
+the start of the frame that precedes an epoch start. The scheduler computes the
+next frame's burst slots with them, and they apply together at the epoch start.
+``SAMPLE_CORR`` lengthens or shortens the last slot of a frame by -512 to 511
+samples and returns to 0, which lets the host align the frame to the
+transmitters and follow the drift between references. A 1 ppm offset moves the
+gates by 33 samples a second, so without it a 1,024-sample slot is missed after
+about 31 s.
+
+Hop scheduler
+~~~~~~~~~~~~~
+
+During frame F the scheduler reads each enabled channel's seed from the hop
+table and computes its burst slot for frame F+1 into a second bank, which
+becomes current at the frame start. A channel needs five table reads (its seed
+and one word per mixing round) and a modulo of the result, a few hundred
+cycles for all 16 channels against the 32,768 cycles of the shortest frame. The
+time base starts only after frame 0's burst slots are in. A host access to the
+hop table goes first and delays a scheduler read by one cycle.
+
+Lanes
+~~~~~
+
+A lane runs four stages. The phase counter names the channel in each stage,
+so lane L serves channels 4L to 4L+3 in cycles 0 to 3 after ``smp_valid``, and
+16 channels are updated per sample.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - L0
+     - select the channel's state, registered slot gate
+   * - L1
+     - carrier NCO step and sine and cosine table, code NCO step, chip
+       advance, early, prompt and late chips at half-chip spacing
+   * - L2
+     - carrier wipe-off, 6-bit samples by 3-bit table values
+   * - L3
+     - six 24-bit saturating accumulations. At a slot end the sums move into
+       the channel's 144-bit dump register and the accumulators restart.
+
+A channel comes back to its lane every fourth cycle, so a read-modify-write of
+its state that spans at most four stages needs no bypass. On the sample that
+ends a channel's eighth dump of an epoch (``meas``), the lane latches the code
+and carrier phase into ``meas_code`` and ``meas_carr``. That sample is the
+record's measurement time. Reading the running NCO when the record is written
+instead would put 49 to 784 cycles between channels in all-slot operation,
+which is 184 samples or about 1.7 km. A ``start`` bit clears the channel's
+accumulators, its pending dump and any pending loop update.
+
+Accumulation manager
+~~~~~~~~~~~~~~~~~~~~
+
+The manager drains ``dump_pending`` registers, lowest channel first, and raises
+``epoch_done`` when an index-7 dump is written. The SRAMs are single-port. The
+loop processor's reads have priority, since a dump register holds its sums
+until the channel's next slot end, at least 4,096 cycles later. If all 16
+channels dump at one slot end, draining them takes 16 cycles. ``rd_valid``
+comes exactly two cycles after ``rd_req``, and a read clears the entry's valid
+bit. A ``start`` clears the channel's valid bits in both buffers and drops a
+dump of that channel in the same cycle.
+
+Loop processor
+~~~~~~~~~~~~~~
+
+The loop processor takes one channel at a time, in the order of ``epoch_done``.
+The budget below counts from the cycle in which the lane writes the channel's
+eighth dump register (cycle 0) and assumes no other channel is queued.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - dump register to SRAM
+     - 1 to 3
+   * - eight entry reads, each captured at the macro, and the sum. Loop state
+       read in parallel.
+     - 4 to 14
+   * - envelopes, early-minus-late and Costas discriminators, two 24-bit
+       divisions side by side
+     - 15 to 30
+   * - carrier and code loop filters with carrier aiding, renormalization
+     - 31 to 38
+   * - frequency words and carrier step to the lane, taken at its next visit
+       to the channel (``upd_applied``)
+     - 39 to 45
+   * - loop-state write and record write into the FIFO
+     - 46 to 49
+
+The lane applies the update by cycle 45, against the specification's limit of
+56, which leaves 11 cycles for the wiring and capture stages that layout may
+add. ``PERF_LOOP_LAT`` reports the measured figure. Sixteen channels take
+16 x 49 = 784 cycles, under 3% of the shortest epoch (8 slots of 1,024 samples,
+32,768 cycles).
+
+Measurement FIFO and SPI
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each reported epoch a channel writes a record of four words, and only when
+``free4`` shows four free entries. Otherwise the whole record is dropped and
+counted. The SPI side runs in mode 0 at up to 20 MHz. The FIFO's read pointer
+advances on the SCK edge at which the host samples bit 0 of a word, and the
+next word is prefetched for that edge. A frame cut before it leaves the word in
+the FIFO, so the next frame sends it again.
+
+The peak workload (16 channels, all-slot, 1,024-sample slots) gives 64 words
+per epoch of 8,192 samples, which is 246.4 us. A frame of one command byte,
+eight turnaround clocks and 64 words takes 8 + 8 + 64 x 32 = 2,064 SCK
+periods, or 103.2 us at 20 MHz. The host keeps up at any SCK of
+2,064 / 246.4 us = 8.4 MHz or more. The FIFO's 256 words hold four epochs of
+records, so a host can leave it undrained for up to three epochs (739 us)
+and lose nothing. Slower hosts set ``DECIM``.
+
+Memory map
+----------
+
+Every macro sits behind a wrapper that ties its BIST inputs off and its
+``A_DLY`` (and ``B_DLY``) to 1, and every SRAM output is captured in a register
+of the owning unit with no logic ahead of it. Sizes are those of the kit's LEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Wrapper, instance
+     - Macro
+     - Size (um)
+   * - hop table
+     - ``plr_sram_256x32``, ``u_hop_sched.u_sram``
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - 416.64 x 118.78
+   * - partial accumulations
+     - ``plr_sram_256x48``, ``u_accum_mgr.u_sram0`` to ``u_sram2``
+     - ``RM_IHPSG13_1P_256x48_c2_bm_bist``, three
+     - 596.48 x 118.78
+   * - loop state
+     - ``plr_sram_64x64``, ``u_loop.u_sram_a`` and ``u_sram_b``
+     - ``RM_IHPSG13_1P_64x64_c2_bm_bist``, two
+     - 784.48 x 64.36
+   * - measurement FIFO
+     - ``plr_sram_2p_256x32``, ``u_meas_fifo.u_sram``
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - 702.83 x 136.97
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Address
+     - Layout
+   * - hop table
+     - 8-bit word
+     - words 0 to 15 hold the seeds of channels 0 to 15, words 128 to 255
+       hold the mixing table (``T[k]`` at 128 + k), words 16 to 127 are unused
+   * - partial accumulations
+     - ``{buf, ch[3:0], idx[2:0]}``
+     - one 144-bit entry ``{IE, QE, IP, QP, IL, QL}`` across the three macros:
+       ``u_sram0`` holds ``{IE, QE}`` (bits 143 to 96), ``u_sram1`` ``{IP, QP}``
+       (95 to 48), ``u_sram2`` ``{IL, QL}`` (47 to 0)
+   * - loop state
+     - ``{ch[3:0], word[1:0]}``
+     - four 128-bit words per channel, ``u_sram_a`` holding bits 127 to 64 and
+       ``u_sram_b`` bits 63 to 0 at the same address
+   * - measurement FIFO
+     - 8-bit word, 9-bit Gray pointers
+     - 256 words of records, written on ``clk`` and read on ``spi_sck_g``
+
+Sizing
+------
+
+``LANES`` is 4. The throughput target is 16 channel updates per sample, and a
+lane updates one channel per cycle in four cycles per sample, so 16 / 4 gives
+four lanes. Three lanes would update only 12 channels and leave four channels
+of the memories unserved under the peak workload. If synthesis comes out well
+above the planned count, the planned size is corrected and the channel count
+stays.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Modules
+     - Planned cells
+     - First synthesis
+   * - correlator lanes with channel state
+     - ``plr_lane`` x 4
+     - 18,000
+     - pending
+   * - loop processor
+     - ``plr_loop``
+     - 5,000
+     - pending
+   * - hop scheduler and time base
+     - ``plr_hop_sched``, ``plr_timebase``
+     - 2,500
+     - pending
+   * - accumulation manager
+     - ``plr_accum_mgr``
+     - 2,500
+     - pending
+   * - sample path, SPI, registers, FIFO control, clocks and resets
+     - ``plr_sample_if``, ``plr_spi``, ``plr_regs``, ``plr_meas_fifo``,
+       ``plr_clk_rst``
+     - 3,000
+     - pending
+   * - total
+     -
+     - 31,000
+     - pending
+
+The counts at first synthesis replace these planned figures. Note that the
+lanes hold about 620 bits per channel (four 32-bit NCO words, 144 bits of
+accumulators, a 144-bit dump register, the latched phases and a pending
+update), about 10,000 scan flip-flops in all, so the cell area may come out
+above the 0.85 mm2 estimate used below. The outline follows the measured
+netlist either way.
+
+Floorplan
+---------
+
+Die and core
+~~~~~~~~~~~~
+
+The core is square and sized for 53% utilization, counted as standard-cell
+plus macro area over core area on the scan-inserted netlist. The macros take
+
+  49,488 + 3 x 70,850 + 2 x 50,489 + 96,267 um2 = 0.459 mm2
+
+and with an estimated 0.85 mm2 of cells the core area is
+(0.85 + 0.459) / 0.53 = 2.47 mm2, a square of about 1,572 um. Around it sit
+40 um for the core ring, 180 um of pad and 140 um of bond pad and seal ring
+offset, 360 um a side. Both are rounded up to whole rows and sites (a
+30.24 um grid), giving a core of 1,572.5 um, a margin of 362.9 um and a die of
+2,298 um (estimate). Sixteen pads of 80 um and two corner cells of 180 um need
+only 2 x 140 + 2 x 180 + 16 x 80 = 1,920 um, so the core sets the die and the
+pads are spread at a pitch of about (2,298 - 640) / 16 = 104 um. The outline
+is fixed at RTL freeze from the measured netlist.
+
+Pad ring
+~~~~~~~~
+
+Inputs use ``sg13g2_IOPadIn`` and outputs ``sg13g2_IOPadOut16mA``, since every
+output drives a 10 pF board load. Slots are counted from the corner named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Order
+   * - west, from south
+     - ``smp_i[0]`` to ``smp_i[5]``, ``smp_q[0]`` to ``smp_q[5]``, VDD, VSS,
+       IOVDD, IOVSS
+   * - south, from west
+     - ``clk``, ``smp_clk``, IOVDD, IOVSS, ``agc_gain[0]`` to
+       ``agc_gain[2]``, VDD, VSS, ``agc_gain[3]`` to ``agc_gain[5]``, IOVDD,
+       IOVSS, VDD, VSS
+   * - north, from west
+     - IOVDD, IOVSS, VDD, ``rst_n``, ``spi_sck``, ``spi_cs_n``, ``spi_mosi``,
+       ``spi_miso``, ``irq``, VSS, IOVDD, IOVSS, VDD, VSS, IOVDD, IOVSS
+   * - east, from south
+     - ``epoch``, IOVDD, IOVSS, ``test_mode``, ``scan_en``, ``scan_in[0]`` to
+       ``scan_in[3]``, VDD, VSS, ``scan_out[0]`` to ``scan_out[3]``, IOVSS
+
+That is 37 signal pads, six VDD and six VSS core supply pads and 15 I/O supply
+pads. The sample data take the lower west slots, toward the input FIFO in the
+southwest corner, and ``clk`` takes the south slot next to that corner. The
+four SPI pads take north slots 5 to 8, about 420 to 735 um from the core's west
+edge at the estimated outline, which is over the gap between the hop table and
+loop state A. Their nets can then run straight down, since the vertical signal
+layers (Metal2 and Metal4) are blocked over the SRAMs.
+
+Macros
+~~~~~~
+
+Every SRAM is placed unrotated (R0, or MX for the south row) so that the
+horizontal Metal5 straps cross its vertical Metal4 supply pins. Positions are
+lower-left corners from the core's lower-left corner, for a core of side C,
+and are snapped inward to the 0.48 um sites and 3.78 um rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - x
+     - y
+     - Orientation, pins facing
+     - At C = 1,572
+   * - hop table
+     - 0
+     - C - 118.78
+     - R0, south
+     - 0, 1,453.2
+   * - loop state A
+     - C - 784.48
+     - C - 64.36
+     - R0, south
+     - 787.5, 1,507.6
+   * - loop state B
+     - C - 784.48
+     - C - 208.72
+     - R0, south
+     - 787.5, 1,363.3
+   * - measurement FIFO
+     - C - 702.83
+     - 0.44 C
+     - R0, south
+     - 869.2, 691.7
+   * - partial accumulation 0
+     - C - 1,232.96
+     - 0
+     - MX, north
+     - 339.0, 0
+   * - partial accumulation 1
+     - C - 596.48
+     - 0
+     - MX, north
+     - 975.5, 0
+   * - partial accumulation 2
+     - C - 914.72
+     - 278.78
+     - R0, south
+     - 657.3, 278.8
+
+Accumulation 0 and 1 sit 40 um apart on the south edge, with accumulation 2
+centred over their gap and 160 um above them. The south row spans 1,233 um from
+the east edge and the southwest corner region needs 250 um, so these positions
+hold for any core of 1,483 um or more. That is 53% utilization with 17% less
+cell area than estimated. Between the hop table and loop state A the north
+edge keeps C - 1,201 um free, 371 um at the estimated outline.
+
+Channels and halos
+~~~~~~~~~~~~~~~~~~
+
+Two channels carry the pins of stacked macros. The 80 um channel between loop
+state A and B holds A's capture and launch registers and opens west into the
+north gap. The 160 um channel between the south row and accumulation 2 holds
+the accumulation manager's SRAM registers for all three slices and opens at
+both ends. In these channels the halo on a macro's pin side is 10 um, so
+registers sit next to the pins, and every other halo is 40 um. Placement is
+blocked in halos. The A and B channel keeps 30 um of rows (80 um less A's
+10 um and B's 40 um halo), about 23,500 um2, where A's 137 registers and their
+hold delay cells need about 12,000 um2. What does not fit goes west into the
+north gap.
+
+The SRAMs' slow-corner hold times reach 1.08 ns on data and 0.85 ns on
+address. With a register clock-to-output of 0.39 ns, 50 ps of hold uncertainty
+and up to 0.3 ns of SRAM clock lateness, a data input needs about 1.0 ns of
+added delay and an address input 0.8 ns. That is two ``sg13g2_dlygate4sd3_1``
+cells (about 0.66 ns each) on every input. The seven
+macros have 418 driven inputs (43 on the hop table, 59 on each accumulation
+slice, 73 on each loop-state macro and 52 on the FIFO's two ports), so about
+840 delay cells and 14,000 um2, most of them in the two channels. We budget
+1,000 cells (estimate).
+
+Regions
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Units
+     - Reason
+   * - southwest corner, west of the south row, up to about 600 um
+     - ``u_clk_rst``, ``u_sample_if``, clock entry
+     - beside the ``clk``, ``smp_clk`` and sample data pads
+   * - centre and west
+     - ``g_lane[0..3].u_lane``
+     - fed by samples from the southwest and gates from the northwest
+   * - south channel and around it
+     - ``u_accum_mgr``
+     - under the lanes, next to its three macros
+   * - northwest, under the hop table
+     - ``u_hop_sched``
+     - beside its SRAM and the lanes that it gates
+   * - northeast, between loop state B and the FIFO
+     - ``u_loop``
+     - record writes go straight down into the FIFO
+   * - under the FIFO
+     - ``u_spi``, ``u_regs``, ``u_meas_fifo`` control
+     - SPI nets come down from the north pads at 50 ns timing
+
+Clock structure
+---------------
+
+The core clock enters at the first south pad, next to the southwest corner, and
+runs to a root at the core centre on a trunk on Metal5 (horizontal) and
+TopMetal1 (vertical) with double width and double spacing. From the pad to the
+centre of a 1,572 um core the trunk is 826 um north and 774 um east, 1.6 mm of
+route for 1.1 mm of diagonal. The root drives the lanes' tree and separate
+branches to the seven SRAM clock pins on ``clk`` (six single-port macros and
+the FIFO's write port). Each branch arrives within 0.3 ns of the registers that
+capture that macro's outputs, because the slow-corner clock-to-output of
+5.1 to 5.6 ns leaves about 1.5 ns of the period for the capture route, setup
+and that skew. The targets are an insertion delay of at most 3.5 ns from the
+pad and a skew of at most 0.6 ns at the slow corner.
+
+The trunk's wire adds little delay. Double width is 3.28 um on TopMetal1
+(0.0064 ohm/um) and 0.40 um on Metal5 (0.26 ohm/um). Taking the LEF's plate and
+fringe capacitance and doubling it for coupling gives 0.24 and 0.18 fF/um, so
+the trunk carries about 0.34 pF and its Elmore delay is about 20 ps. Its delay
+is set by the drivers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage, slow corner
+     - Delay (ns, estimate)
+   * - pad input cell into the trunk driver
+     - 0.15 to 0.20
+   * - trunk driver and 1.6 mm of trunk (0.36 pF)
+     - 0.25 to 0.35
+   * - root buffer
+     - 0.20 to 0.30
+   * - three tree levels to about 600 leaf drivers
+     - 0.70 to 1.00
+   * - clock gate (``sg13g2_slgcp_1``)
+     - 0.35 to 0.45
+   * - leaf driver and wire
+     - 0.25 to 0.40
+   * - total, with 5% OCV
+     - 2.0 to 2.8
+
+That leaves at least 0.7 ns against the 3.5 ns target. The insertion delay
+script measures it on the routed tree. The ``smp_clk`` tree is confined to the
+southwest corner and the output registers, and the ``spi_sck`` tree to the area
+under the FIFO.
+
+Power grid
+----------
+
+A core ring on TopMetal1 (vertical sides) and TopMetal2 (horizontal sides),
+10 um per net, joins the twelve core supply pads. TopMetal1 vertical and
+TopMetal2 horizontal straps, 4 um wide with one VDD and one VSS strap every
+75.6 um, cover the core. Metal1 follows the rows and must reach the vertical
+TopMetal1 straps through via stacks where they cross, because Metal1 and
+Metal5 run parallel and meet only where a strap happens to lie over a rail.
+Horizontal Metal5 straps, 2 um wide with each net every 25.2 um, cross the
+SRAMs' Metal4 supply pins and the cell area. Since 2 x 25.2 + 2 um is less
+than the 64.36 um height of the lowest macro, every SRAM has at least two
+straps of each net across it.
+
+We derive the straps from two limits at 1.25 times the peak power: 2% static
+drop per rail and 60% of the technology LEF's DC current limit. The first
+estimate of the peak power is 35 to 60 mW. Taking 60 mW, 1.25 times is 75 mW,
+or I = 62.5 mA per rail at 1.2 V and 10.4 mA per supply pad. The drop limit is
+2% of 1.2 V, 24 mV per rail.
+
+For the drop, a TopMetal1 strap fed at both ends and loaded evenly along the
+core's side L drops I x Rs x (p / w) / 8 at its middle, where p / w is the
+pitch over the width. With Rs = 0.021 ohm/sq and 8 mV given to the mesh, p / w
+may be at most 48.8. We use 75.6 / 4 = 18.9, which drops 3.1 mV on TopMetal1
+alone, or 4.7 mV if the lanes draw 1.5 times the average density at the
+centre. TopMetal2 in parallel lowers both. The wider strap also leaves room
+for a 2 x 2 array of TopVia2 cuts at every crossing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the path
+     - Share (mV)
+     - Estimate (mV)
+   * - core ring, pad to strap end, 400 um at 8 mA on 10 um TopMetal2
+     - 4
+     - 2.3
+   * - TopMetal1 and TopMetal2 mesh
+     - 8
+     - 3.1 to 4.7
+   * - via stacks and Metal1 rails (0.44 um, 0.135 ohm/sq, 75.6 um apart)
+     - 2
+     - 0.1
+   * - margin for the power estimate
+     - 10
+     -
+   * - total per rail
+     - 24
+     - 5.5 to 7.1
+
+For current density the LEF gives 15 mA/um on TopMetal1, 16 mA/um on
+TopMetal2, 2 mA/um on Metal2 to Metal5, 1 mA/um on Metal1, and 0.4 mA a cut on
+Via1 to Via4. At 60% of these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Element
+     - Current
+     - Allowed
+   * - TopMetal1 strap, 4 um, fed from one end (J x p x L)
+     - 3.0 mA
+     - 36 mA
+   * - core ring, 10 um TopMetal2, at a pad
+     - 10.4 mA
+     - 96 mA
+   * - Metal1 rail at a strap, twice the average density
+     - 0.009 mA
+     - 0.26 mA
+   * - via stack at a rail, one Via1 cut
+     - 0.018 mA
+     - 0.24 mA
+   * - Metal5 strap over an SRAM, 2 um
+     - under 1 mA
+     - 2.4 mA
+
+No SRAM is accessed in more than 1% of cycles at the peak workload, so the
+Metal5 straps carry little. Current density is far from its limit everywhere,
+so the pitch is set by the drop and by the tracks left for the clock trunk. A
+double-width TopMetal1 trunk needs 3.28 um plus 3.28 um of spacing each side,
+9.84 um, and adjacent TopMetal1 straps are 33.8 um apart. On Metal5 the trunk
+needs 0.40 + 2 x 0.42 = 1.24 um against 10.6 um between straps. The Metal5
+straps take about a fifth of that layer's horizontal tracks. The
+sign-off limit is 1.6% at the peak workload's measured power, which is 2% at
+1.25 times that power, since static drop scales with current.
+
+Sign-off
+--------
+
+One level, ``plr_chip``, in modes ``func`` and ``shift``, at the kit's slow
+(1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C, SRAM views at
+-55 C) corners, with extracted parasitics and 5% OCV. Setup is met at the slow
+corner and hold at every corner. Setup uncertainty is 3% of each period and
+hold uncertainty 50 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget in ``func``
+   * - ``smp_i*``, ``smp_q*``
+     - ``smp_clk``
+     - input delay 13.5 ns max, 0 min
+   * - ``agc_gain*``, ``epoch``
+     - ``smp_clk``
+     - output delay 12 ns max, 0 min, 10 pF
+   * - ``spi_cs_n``, ``spi_mosi``
+     - ``spi_sck`` rising
+     - input delay 20 ns max, 0 min
+   * - ``spi_miso``
+     - ``spi_sck`` rising
+     - output delay 25 ns max, 0 min, 10 pF
+   * - ``rst_n``, ``irq``
+     - none
+     - asynchronous, bounded by a maximum delay
+   * - scan ports in ``shift``, any other port
+     - its clock
+     - 30% of the period each way, 10 pF
+
+The output pads' own capacitance limit (2.1 pF at the slow corner) is below any
+board load, so their outside pins are held to the range of their Liberty tables
+for the 10 pF load. The workload run drives the peak workload with the sample
+period exactly four core periods and reports cycles per sample (at most 4.0),
+channel updates per sample (at least 16) and the uncontended NCO update latency
+(at most 56 cycles), with no sample dropped. Its activity sets the power for the
+IR analysis. Utilization and the floorplan rules are held by the floorplan
+check, insertion delay and skew by the insertion delay script, and the scan
+chains by the scan shift simulation.
