@@ -213,7 +213,8 @@ Loop
 
 The loop processor handles one channel at a time, in the order in which their
 eighth dumps are written (lowest channel first when they end together). It sums
-the eight stored dumps of the epoch into ``SIE, SQE, SIP, SQP, SIL, SQL``
+the eight stored dumps of the epoch (an entry not written since the channel's
+start counts as zero) into ``SIE, SQE, SIP, SQP, SIL, SQL``
 (27-bit signed), then:
 
 .. code-block:: text
@@ -508,7 +509,8 @@ Conflicts
    * - host ``HOP_DATA`` access and a scheduler read
      - the host goes first; the scheduler reads a cycle later
    * - loop processor read and a dump write on the accumulation memory
-     - the read goes first; the dump waits, at most 16 cycles
+     - the read goes first; the dump waits, and with all 16 channels dumping
+       together the last one is written within 24 cycles
    * - two channels ready for the loop processor
      - lower channel first
    * - a setting written after its latch point
