@@ -44,6 +44,33 @@ module plr_accum_mgr
   assign wr_drop = wbuf_valid && start[wbuf_ch];
   assign wbuf_free = !wbuf_valid || wr_go || wr_drop;
 
+  // Dump age
+  // Lane position j writes its dump j cycles after position 0, so a dump waits 3 - j cycles
+  // before it can be picked. The dumps of one sample then become candidates together and the
+  // lowest channel goes first, whatever its lane position.
+  logic [CHANNELS-1:0][1:0] dump_age;
+  logic [CHANNELS-1:0]      dump_aged;
+
+  always_ff @(posedge clk or negedge clk_rst_n) begin
+    if (!clk_rst_n) begin
+      dump_age <= '0;
+    end else begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (!dump_pending[c] || dump_ack[c]) begin
+          dump_age[c] <= '0;
+        end else if (dump_age[c] != 2'd3) begin
+          dump_age[c] <= dump_age[c] + 2'd1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      dump_aged[c] = dump_age[c] >= 2'(3 - (c % CHANNELS_PER_LANE));
+    end
+  end
+
   // Lowest pending channel
   // A channel acked in the last cycle still shows dump_pending for one cycle, so it is masked.
   logic [CHANNELS-1:0]  candidates;
@@ -53,7 +80,7 @@ module plr_accum_mgr
   logic [3:0]           pick_tag;
   logic [DUMP_BITS-1:0] pick_data;
 
-  assign candidates = dump_pending & ~dump_ack & ~start;
+  assign candidates = dump_pending & dump_aged & ~dump_ack & ~start;
   assign pick = candidates & (~candidates + 1'b1);
   assign load = (|candidates) && wbuf_free && !core_clear;
 
