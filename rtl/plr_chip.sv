@@ -24,11 +24,7 @@ module plr_chip (
   output wire [3:0] scan_out
 );
 
-  // Pad supplies, joined by the ring abutment in the layout
-  (* keep *) wire vdd;
-  (* keep *) wire vss;
-  (* keep *) wire iovdd;
-  (* keep *) wire iovss;
+  // Pad supply pins are joined by global connection and ring abutment in the layout
 
   // Core side of the signal pads
   wire core_clk;
@@ -75,526 +71,270 @@ module plr_chip (
 
   // West side
   sg13g2_IOPadIn u_pad_w_smp_i0 (
-    .iovdd(iovdd),
-    .iovss(iovss),
-    .vdd(vdd),
-    .vss(vss),
     .pad(smp_i[0]),
     .p2c(core_smp_i[0])
   );
 
   sg13g2_IOPadIn u_pad_w_smp_i1 (
-    .iovdd(iovdd),
-    .iovss(iovss),
-    .vdd(vdd),
-    .vss(vss),
     .pad(smp_i[1]),
     .p2c(core_smp_i[1])
   );
 
   sg13g2_IOPadIn u_pad_w_smp_i2 (
-    .iovdd(iovdd),
-    .iovss(iovss),
-    .vdd(vdd),
-    .vss(vss),
     .pad(smp_i[2]),
     .p2c(core_smp_i[2])
   );
 
   sg13g2_IOPadIn u_pad_w_smp_i3 (
-    .iovdd(iovdd),
-    .iovss(iovss),
-    .vdd(vdd),
-    .vss(vss),
     .pad(smp_i[3]),
     .p2c(core_smp_i[3])
   );
 
   sg13g2_IOPadIn u_pad_w_smp_i4 (
-    .iovdd(iovdd),
-    .iovss(iovss),
-    .vdd(vdd),
-    .vss(vss),
     .pad(smp_i[4]),
     .p2c(core_smp_i[4])
   );
 
   sg13g2_IOPadIn u_pad_w_smp_i5 (
-    .iovdd(iovdd),
-    .iovss(iovss),
-    .vdd(vdd),
-    .vss(vss),
     .pad(smp_i[5]),
     .p2c(core_smp_i[5])
   );
 
   sg13g2_IOPadIn u_pad_w_smp_q0 (
-    .iovdd(iovdd),
-    .iovss(iovss),
-    .vdd(vdd),
-    .vss(vss),
     .pad(smp_q[0]),
     .p2c(core_smp_q[0])
   );
 
   sg13g2_IOPadIn u_pad_w_smp_q1 (
-    .iovdd(iovdd),
-    .iovss(iovss),
-    .vdd(vdd),
-    .vss(vss),
     .pad(smp_q[1]),
     .p2c(core_smp_q[1])
   );
 
   sg13g2_IOPadIn u_pad_w_smp_q2 (
-    .iovdd(iovdd),
-    .iovss(iovss),
-    .vdd(vdd),
-    .vss(vss),
     .pad(smp_q[2]),
     .p2c(core_smp_q[2])
   );
 
   sg13g2_IOPadIn u_pad_w_smp_q3 (
-    .iovdd(iovdd),
-    .iovss(iovss),
-    .vdd(vdd),
-    .vss(vss),
     .pad(smp_q[3]),
     .p2c(core_smp_q[3])
   );
 
   sg13g2_IOPadIn u_pad_w_smp_q4 (
-    .iovdd(iovdd),
-    .iovss(iovss),
-    .vdd(vdd),
-    .vss(vss),
     .pad(smp_q[4]),
     .p2c(core_smp_q[4])
   );
 
   sg13g2_IOPadIn u_pad_w_smp_q5 (
-    .iovdd(iovdd),
-    .iovss(iovss),
-    .vdd(vdd),
-    .vss(vss),
     .pad(smp_q[5]),
     .p2c(core_smp_q[5])
   );
 
-  sg13g2_IOPadVss u_pad_w_vss0 (
-    .iovdd(iovdd),
-    .iovss(iovss),
-    .vdd(vdd),
-    .vss(vss)
-  );
+  (* keep *)
+  sg13g2_IOPadVss u_pad_w_vss0 ();
 
-  sg13g2_IOPadVdd u_pad_w_vdd0 (
-    .iovdd(iovdd),
-    .iovss(iovss),
-    .vdd(vdd),
-    .vss(vss)
-  );
+  (* keep *)
+  sg13g2_IOPadVdd u_pad_w_vdd0 ();
 
-  sg13g2_IOPadIOVss u_pad_w_iovss0 (
-    .iovdd(iovdd),
-    .iovss(iovss),
-    .vdd(vdd),
-    .vss(vss)
-  );
+  (* keep *)
+  sg13g2_IOPadIOVss u_pad_w_iovss0 ();
 
-  sg13g2_IOPadIOVdd u_pad_w_iovdd0 (
-    .iovdd(iovdd),
-    .iovss(iovss),
-    .vdd(vdd),
-    .vss(vss)
-  );
+  (* keep *)
+  sg13g2_IOPadIOVdd u_pad_w_iovdd0 ();
 
   // South side
   sg13g2_IOPadIn u_pad_s_clk (
-    .iovdd(iovdd),
-    .iovss(iovss),
-    .vdd(vdd),
-    .vss(vss),
     .pad(clk),
     .p2c(core_clk)
   );
 
   sg13g2_IOPadIn u_pad_s_smp_clk (
-    .iovdd(iovdd),
-    .iovss(iovss),
-    .vdd(vdd),
-    .vss(vss),
     .pad(smp_clk),
     .p2c(core_smp_clk)
   );
 
-  sg13g2_IOPadVdd u_pad_s_vdd0 (
-    .iovdd(iovdd),
-    .iovss(iovss),
-    .vdd(vdd),
-    .vss(vss)
-  );
+  (* keep *)
+  sg13g2_IOPadVdd u_pad_s_vdd0 ();
 
-  sg13g2_IOPadVss u_pad_s_vss0 (
-    .iovdd(iovdd),
-    .iovss(iovss),
-    .vdd(vdd),
-    .vss(vss)
-  );
+  (* keep *)
+  sg13g2_IOPadVss u_pad_s_vss0 ();
 
   sg13g2_IOPadOut16mA u_pad_s_agc_gain0 (
-    .iovdd(iovdd),
-    .iovss(iovss),
-    .vdd(vdd),
-    .vss(vss),
     .pad(agc_gain[0]),
     .c2p(core_agc_gain[0])
   );
 
   sg13g2_IOPadOut16mA u_pad_s_agc_gain1 (
-    .iovdd(iovdd),
-    .iovss(iovss),
-    .vdd(vdd),
-    .vss(vss),
     .pad(agc_gain[1]),
     .c2p(core_agc_gain[1])
   );
 
-  sg13g2_IOPadIOVdd u_pad_s_iovdd0 (
-    .iovdd(iovdd),
-    .iovss(iovss),
-    .vdd(vdd),
-    .vss(vss)
-  );
+  (* keep *)
+  sg13g2_IOPadIOVdd u_pad_s_iovdd0 ();
 
-  sg13g2_IOPadIOVss u_pad_s_iovss0 (
-    .iovdd(iovdd),
-    .iovss(iovss),
-    .vdd(vdd),
-    .vss(vss)
-  );
+  (* keep *)
+  sg13g2_IOPadIOVss u_pad_s_iovss0 ();
 
   sg13g2_IOPadOut16mA u_pad_s_agc_gain2 (
-    .iovdd(iovdd),
-    .iovss(iovss),
-    .vdd(vdd),
-    .vss(vss),
     .pad(agc_gain[2]),
     .c2p(core_agc_gain[2])
   );
 
   sg13g2_IOPadOut16mA u_pad_s_agc_gain3 (
-    .iovdd(iovdd),
-    .iovss(iovss),
-    .vdd(vdd),
-    .vss(vss),
     .pad(agc_gain[3]),
     .c2p(core_agc_gain[3])
   );
 
-  sg13g2_IOPadIOVdd u_pad_s_iovdd1 (
-    .iovdd(iovdd),
-    .iovss(iovss),
-    .vdd(vdd),
-    .vss(vss)
-  );
+  (* keep *)
+  sg13g2_IOPadIOVdd u_pad_s_iovdd1 ();
 
-  sg13g2_IOPadIOVss u_pad_s_iovss1 (
-    .iovdd(iovdd),
-    .iovss(iovss),
-    .vdd(vdd),
-    .vss(vss)
-  );
+  (* keep *)
+  sg13g2_IOPadIOVss u_pad_s_iovss1 ();
 
   sg13g2_IOPadOut16mA u_pad_s_agc_gain4 (
-    .iovdd(iovdd),
-    .iovss(iovss),
-    .vdd(vdd),
-    .vss(vss),
     .pad(agc_gain[4]),
     .c2p(core_agc_gain[4])
   );
 
   sg13g2_IOPadOut16mA u_pad_s_agc_gain5 (
-    .iovdd(iovdd),
-    .iovss(iovss),
-    .vdd(vdd),
-    .vss(vss),
     .pad(agc_gain[5]),
     .c2p(core_agc_gain[5])
   );
 
-  sg13g2_IOPadVdd u_pad_s_vdd1 (
-    .iovdd(iovdd),
-    .iovss(iovss),
-    .vdd(vdd),
-    .vss(vss)
-  );
+  (* keep *)
+  sg13g2_IOPadVdd u_pad_s_vdd1 ();
 
-  sg13g2_IOPadVss u_pad_s_vss1 (
-    .iovdd(iovdd),
-    .iovss(iovss),
-    .vdd(vdd),
-    .vss(vss)
-  );
+  (* keep *)
+  sg13g2_IOPadVss u_pad_s_vss1 ();
 
   // North side
-  sg13g2_IOPadVdd u_pad_n_vdd0 (
-    .iovdd(iovdd),
-    .iovss(iovss),
-    .vdd(vdd),
-    .vss(vss)
-  );
+  (* keep *)
+  sg13g2_IOPadVdd u_pad_n_vdd0 ();
 
-  sg13g2_IOPadVss u_pad_n_vss0 (
-    .iovdd(iovdd),
-    .iovss(iovss),
-    .vdd(vdd),
-    .vss(vss)
-  );
+  (* keep *)
+  sg13g2_IOPadVss u_pad_n_vss0 ();
 
-  sg13g2_IOPadIOVdd u_pad_n_iovdd0 (
-    .iovdd(iovdd),
-    .iovss(iovss),
-    .vdd(vdd),
-    .vss(vss)
-  );
+  (* keep *)
+  sg13g2_IOPadIOVdd u_pad_n_iovdd0 ();
 
-  sg13g2_IOPadIOVss u_pad_n_iovss0 (
-    .iovdd(iovdd),
-    .iovss(iovss),
-    .vdd(vdd),
-    .vss(vss)
-  );
+  (* keep *)
+  sg13g2_IOPadIOVss u_pad_n_iovss0 ();
 
   sg13g2_IOPadIn u_pad_n_rst_n (
-    .iovdd(iovdd),
-    .iovss(iovss),
-    .vdd(vdd),
-    .vss(vss),
     .pad(rst_n),
     .p2c(core_rst_n)
   );
 
   sg13g2_IOPadOut16mA u_pad_n_irq (
-    .iovdd(iovdd),
-    .iovss(iovss),
-    .vdd(vdd),
-    .vss(vss),
     .pad(irq),
     .c2p(core_irq)
   );
 
-  sg13g2_IOPadIOVdd u_pad_n_iovdd1 (
-    .iovdd(iovdd),
-    .iovss(iovss),
-    .vdd(vdd),
-    .vss(vss)
-  );
+  (* keep *)
+  sg13g2_IOPadIOVdd u_pad_n_iovdd1 ();
 
-  sg13g2_IOPadIOVss u_pad_n_iovss1 (
-    .iovdd(iovdd),
-    .iovss(iovss),
-    .vdd(vdd),
-    .vss(vss)
-  );
+  (* keep *)
+  sg13g2_IOPadIOVss u_pad_n_iovss1 ();
 
   sg13g2_IOPadIn u_pad_n_spi_sck (
-    .iovdd(iovdd),
-    .iovss(iovss),
-    .vdd(vdd),
-    .vss(vss),
     .pad(spi_sck),
     .p2c(core_spi_sck)
   );
 
   sg13g2_IOPadIn u_pad_n_spi_cs_n (
-    .iovdd(iovdd),
-    .iovss(iovss),
-    .vdd(vdd),
-    .vss(vss),
     .pad(spi_cs_n),
     .p2c(core_spi_cs_n)
   );
 
   sg13g2_IOPadIn u_pad_n_spi_mosi (
-    .iovdd(iovdd),
-    .iovss(iovss),
-    .vdd(vdd),
-    .vss(vss),
     .pad(spi_mosi),
     .p2c(core_spi_mosi)
   );
 
   sg13g2_IOPadOut16mA u_pad_n_spi_miso (
-    .iovdd(iovdd),
-    .iovss(iovss),
-    .vdd(vdd),
-    .vss(vss),
     .pad(spi_miso),
     .c2p(core_spi_miso)
   );
 
-  sg13g2_IOPadIOVdd u_pad_n_iovdd2 (
-    .iovdd(iovdd),
-    .iovss(iovss),
-    .vdd(vdd),
-    .vss(vss)
-  );
+  (* keep *)
+  sg13g2_IOPadIOVdd u_pad_n_iovdd2 ();
 
-  sg13g2_IOPadIOVss u_pad_n_iovss2 (
-    .iovdd(iovdd),
-    .iovss(iovss),
-    .vdd(vdd),
-    .vss(vss)
-  );
+  (* keep *)
+  sg13g2_IOPadIOVss u_pad_n_iovss2 ();
 
-  sg13g2_IOPadVdd u_pad_n_vdd1 (
-    .iovdd(iovdd),
-    .iovss(iovss),
-    .vdd(vdd),
-    .vss(vss)
-  );
+  (* keep *)
+  sg13g2_IOPadVdd u_pad_n_vdd1 ();
 
-  sg13g2_IOPadVss u_pad_n_vss1 (
-    .iovdd(iovdd),
-    .iovss(iovss),
-    .vdd(vdd),
-    .vss(vss)
-  );
+  (* keep *)
+  sg13g2_IOPadVss u_pad_n_vss1 ();
 
   // East side
-  sg13g2_IOPadVdd u_pad_e_vdd0 (
-    .iovdd(iovdd),
-    .iovss(iovss),
-    .vdd(vdd),
-    .vss(vss)
-  );
+  (* keep *)
+  sg13g2_IOPadVdd u_pad_e_vdd0 ();
 
-  sg13g2_IOPadVss u_pad_e_vss0 (
-    .iovdd(iovdd),
-    .iovss(iovss),
-    .vdd(vdd),
-    .vss(vss)
-  );
+  (* keep *)
+  sg13g2_IOPadVss u_pad_e_vss0 ();
 
   sg13g2_IOPadOut16mA u_pad_e_epoch (
-    .iovdd(iovdd),
-    .iovss(iovss),
-    .vdd(vdd),
-    .vss(vss),
     .pad(epoch),
     .c2p(core_epoch)
   );
 
-  sg13g2_IOPadIOVdd u_pad_e_iovdd0 (
-    .iovdd(iovdd),
-    .iovss(iovss),
-    .vdd(vdd),
-    .vss(vss)
-  );
+  (* keep *)
+  sg13g2_IOPadIOVdd u_pad_e_iovdd0 ();
 
-  sg13g2_IOPadIOVss u_pad_e_iovss0 (
-    .iovdd(iovdd),
-    .iovss(iovss),
-    .vdd(vdd),
-    .vss(vss)
-  );
+  (* keep *)
+  sg13g2_IOPadIOVss u_pad_e_iovss0 ();
 
   sg13g2_IOPadIn u_pad_e_test_mode (
-    .iovdd(iovdd),
-    .iovss(iovss),
-    .vdd(vdd),
-    .vss(vss),
     .pad(test_mode),
     .p2c(core_test_mode)
   );
 
   sg13g2_IOPadIn u_pad_e_scan_en (
-    .iovdd(iovdd),
-    .iovss(iovss),
-    .vdd(vdd),
-    .vss(vss),
     .pad(scan_en),
     .p2c(core_scan_en)
   );
 
   sg13g2_IOPadIn u_pad_e_scan_in0 (
-    .iovdd(iovdd),
-    .iovss(iovss),
-    .vdd(vdd),
-    .vss(vss),
     .pad(scan_in[0]),
     .p2c(core_scan_in[0])
   );
 
   sg13g2_IOPadIn u_pad_e_scan_in1 (
-    .iovdd(iovdd),
-    .iovss(iovss),
-    .vdd(vdd),
-    .vss(vss),
     .pad(scan_in[1]),
     .p2c(core_scan_in[1])
   );
 
   sg13g2_IOPadIn u_pad_e_scan_in2 (
-    .iovdd(iovdd),
-    .iovss(iovss),
-    .vdd(vdd),
-    .vss(vss),
     .pad(scan_in[2]),
     .p2c(core_scan_in[2])
   );
 
   sg13g2_IOPadIn u_pad_e_scan_in3 (
-    .iovdd(iovdd),
-    .iovss(iovss),
-    .vdd(vdd),
-    .vss(vss),
     .pad(scan_in[3]),
     .p2c(core_scan_in[3])
   );
 
-  sg13g2_IOPadIOVss u_pad_e_iovss1 (
-    .iovdd(iovdd),
-    .iovss(iovss),
-    .vdd(vdd),
-    .vss(vss)
-  );
+  (* keep *)
+  sg13g2_IOPadIOVss u_pad_e_iovss1 ();
 
   sg13g2_IOPadOut16mA u_pad_e_scan_out0 (
-    .iovdd(iovdd),
-    .iovss(iovss),
-    .vdd(vdd),
-    .vss(vss),
     .pad(scan_out[0]),
     .c2p(core_scan_out[0])
   );
 
   sg13g2_IOPadOut16mA u_pad_e_scan_out1 (
-    .iovdd(iovdd),
-    .iovss(iovss),
-    .vdd(vdd),
-    .vss(vss),
     .pad(scan_out[1]),
     .c2p(core_scan_out[1])
   );
 
   sg13g2_IOPadOut16mA u_pad_e_scan_out2 (
-    .iovdd(iovdd),
-    .iovss(iovss),
-    .vdd(vdd),
-    .vss(vss),
     .pad(scan_out[2]),
     .c2p(core_scan_out[2])
   );
 
   sg13g2_IOPadOut16mA u_pad_e_scan_out3 (
-    .iovdd(iovdd),
-    .iovss(iovss),
-    .vdd(vdd),
-    .vss(vss),
     .pad(scan_out[3]),
     .c2p(core_scan_out[3])
   );
