@@ -1,0 +1,35 @@
+# Lensing-PLR scan shift mode
+
+# Clock
+# Every chain shifts on the core clock pin, so the sample and SPI domains follow it through their clock muxes.
+create_clock -name scan_clk -period 40.0 [get_ports clk]
+set_clock_uncertainty -setup 1.2 [get_clocks scan_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks scan_clk]
+
+# On-chip variation, 5% each way on cells and nets
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# Test inputs
+# Shift mode selects the core clock in the muxes and bypasses every reset synchronizer.
+set_case_analysis 1 [get_ports test_mode]
+# Every scan flop takes its scan input.
+set_case_analysis 1 [get_ports scan_en]
+# The chip reset is held inactive while the chains shift.
+set_case_analysis 1 [get_ports rst_n]
+
+# Board
+# Pad drive and board load are in the cell library's units (ns, pF).
+set_driving_cell -lib_cell sg13g2_IOPadOut16mA -pin pad [all_inputs]
+set_load 10.0 [all_outputs]
+
+# Budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+
+# Every port, 30% of the scan period each way
+set scan [at_mean_arrival scan_clk]
+set inputs [get_ports {smp_i[*] smp_q[*] spi_cs_n spi_mosi test_mode scan_en scan_in[*]}]
+set_input_delay {*}$scan -max 12.0 $inputs
+set_input_delay {*}$scan -min 0.0 $inputs
+set_output_delay {*}$scan -max 12.0 [all_outputs]
+set_output_delay {*}$scan -min 0.0 [all_outputs]
