@@ -191,6 +191,7 @@ def doppler(cycles_per_epoch, slot_len=1024):
 
 CODE_FREQ = 1 << 30            # four samples per half chip
 TRACK_GAIN = gain_word(kp=2, ki=16, kd=13, code_on=1, carr_on=1)
+AIDED_GAIN = gain_word(kp=2, ki=16, kd=13, ka=8, aid=1, code_on=1, carr_on=1)
 
 
 def transmitters_for(case, count, mode, amplitude, code_seeds):
@@ -313,9 +314,10 @@ def fifo():
 
 
 def core_reset():
-    """Closed loops pulled off their start words, then a core reset and a fresh start."""
+    """Aided loops pulled off their start words, then a core reset and a fresh start."""
     case = Case("core_reset", 41)
-    case.setup(enable=0x0003, ungated=0x0003, loop_gain=TRACK_GAIN)
+    # channel 1 starts below the carrier, so its integrator offset is positive
+    case.setup(enable=0x0003, ungated=0x0003, loop_gain=AIDED_GAIN)
     seeds = distinct_seeds(case.rng, 2)
     txs = transmitters_for(case, 1, m.Transmitter.CONTINUOUS, 4, seeds[:1])
     txs[0].carr_freq = doppler(1.0)
@@ -328,7 +330,8 @@ def core_reset():
 
 
 def settings():
-    """A channel retasked with CH_START while the loops run."""
+    """Channels retasked and restarted with CH_START while the loops run, then a new
+    SLOT_LEN written in the middle of an epoch."""
     case = Case("settings", 51)
     case.setup(enable=0x000F, ungated=0x000F, loop_gain=TRACK_GAIN)
     seeds = distinct_seeds(case.rng, 6)
@@ -344,7 +347,9 @@ def settings():
     case.event(at, m.carr_init_addr(2), new_carr)
     case.event(at + 180, m.code_init_addr(2), CODE_FREQ + 0x1000)
     case.event(at + 360, m.code_seed_addr(2), txs[2].code_seed)
-    case.event(at + 540, m.CH_START, 1 << 2)
+    case.event(at + 540, m.CH_START, 1 << 2 | 1 << 0)
+    # taken at the start of epoch 5, in effect from epoch 6
+    case.event(4 * 8 * 1024 + 2600, m.SLOT_LEN, 1100)
     case.run([7 * 8 * 1024], latency=lambda c, e: 14 * (c + 1))
     return case
 

@@ -67,6 +67,8 @@ module plr_tb;
   localparam real RESET_NS = 150.0;
   localparam real CS_HIGH_NS = 100.0;
   localparam int EPOCH = 8 * 1024;
+  localparam int SCAN_CYCLES = 16384;
+  localparam logic [3:0] SCAN_PATTERNS [0:1] = '{4'b1010, 4'b0101};
 
   // Pins
   logic       clk;
@@ -106,6 +108,7 @@ module plr_tb;
   );
 
   logic   source_arm;
+  logic   source_loud;
   int     source_index;
   logic   source_running;
   longint source_edges;
@@ -114,6 +117,7 @@ module plr_tb;
     .smp_clk (smp_clk),
     .epoch   (epoch),
     .arm     (source_arm),
+    .loud    (source_loud),
     .smp_i   (smp_i),
     .smp_q   (smp_q),
     .index   (source_index),
@@ -869,20 +873,42 @@ module plr_tb;
       fail("irq high below IRQ_LEVEL");
     reg_write(CTRL, CORE_RESET);
 
-    // AGC: manual gain reaches the pins, automatic gain climbs on a silent input
+    // AGC: every manual gain reaches the pins, automatic gain climbs on a silent input
     reg_write(AGC, 32'h00000015);
     wait_samples(12);
     if (agc_gain !== 6'd21)
       fail($sformatf("agc_gain %0d after a manual gain of 21", agc_gain));
     check_reg(AGC, 32'h15000015, "AGC manual");
+    reg_write(AGC, 32'h0000002A);
+    wait_samples(6);
+    if (agc_gain !== 6'd42)
+      fail($sformatf("agc_gain %0d after a manual gain of 42", agc_gain));
     reg_write(AGC, 32'h00FFFF7F);
     check_reg(AGC, 32'h3FFFFF7F, "AGC automatic at the top");
+    if (agc_gain !== 6'd63)
+      fail($sformatf("agc_gain %0d in automatic mode at 63", agc_gain));
     reg_write(AGC, 32'h00010110);
     reg_write(AGC, 32'h00010150);
     wait_samples(2100);
     reg_read(AGC, value);
     if (value[23:0] !== 24'h010150 || value[29:24] < 6'd17 || value[29:24] > 6'd19)
       fail($sformatf("AGC %08h after two to three blocks rising from 16", value));
+    if (agc_gain !== value[29:24])
+      fail($sformatf("agc_gain %0d with the gain at %0d", agc_gain, value[29:24]));
+
+    // automatic gain falls on loud samples and stops at 0
+    source_loud = 1'b1;
+    reg_write(AGC, 32'h00000001);
+    reg_write(AGC, 32'h00000041);
+    wait_samples(1024 + 512);
+    reg_read(AGC, value);
+    expect_word("AGC after one loud block from 1", value, 32'h00000041);
+    wait_samples(1024);
+    reg_read(AGC, value);
+    expect_word("AGC after two loud blocks from 1", value, 32'h00000041);
+    if (agc_gain !== 6'd0)
+      fail($sformatf("agc_gain %0d with the gain at 0", agc_gain));
+    source_loud = 1'b0;
 
     // channel words in one burst, with unused words between them
     for (int w = 0; w < 64; w++) begin
@@ -978,6 +1004,50 @@ module plr_tb;
     expect_word("CH_START after rst_n in a burst", rx_words[11], 32'd0);
     expect_word("HOP_ADDR after rst_n in a burst", rx_words[14], 32'd0);
     check_reg(CHANNEL_BASE + 2, 32'd1, "CODE_SEED after rst_n in a burst");
+
+    // Scan shift with irq high and a manual gain: the functional outputs hold their reset
+    // values, and a constant scan_in comes out once it has filled the chains. The RTL
+    // has no chains yet and passes scan_in straight through.
+    reg_write(IRQ_LEVEL, 32'd0);
+    reg_write(CTRL, CORE_RESET | IRQ_LEVEL_EN);
+    reg_write(AGC, 32'h00000015);
+    wait_samples(12);
+    if (irq !== 1'b1 || agc_gain !== 6'd21)
+      fail($sformatf("irq %b agc_gain %0d before scan shift", irq, agc_gain));
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    foreach (SCAN_PATTERNS[p]) begin
+      int cycles;
+      scan_in = SCAN_PATTERNS[p];
+      cycles = 0;
+      do begin
+        @(posedge clk);
+        #1;
+        cycles = cycles + 1;
+        if (irq !== 1'b0 || epoch !== 1'b0 || agc_gain !== 6'd32 || spi_miso !== 1'b0)
+          fail($sformatf("irq %b epoch %b agc_gain %0d spi_miso %b in scan shift",
+                         irq, epoch, agc_gain, spi_miso));
+      end while (scan_out !== scan_in && cycles < SCAN_CYCLES);
+      if (scan_out !== scan_in)
+        fail($sformatf("scan_out %b with scan_in %b held for %0d cycles", scan_out, scan_in, cycles));
+    end
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = 4'b0000;
+    #20;
+    if (scan_out !== 4'b0000)
+      fail($sformatf("scan_out %b after scan shift", scan_out));
+
+    // rst_n brings the chip back from scan shift
+    pulse_rst(RESET_NS);
+    wait_release_gap();
+    spi_transfer(1'b1, ID, 11);
+    expect_word("ID after scan shift", rx_words[0], ID_VALUE);
+    expect_word("CTRL after scan shift", rx_words[1], 32'h1);
+    expect_word("IRQ_LEVEL after scan shift", rx_words[7], 32'd256);
+    expect_word("AGC after scan shift", rx_words[10], 32'h20000020);
+    if (irq !== 1'b0 || agc_gain !== 6'd32)
+      fail($sformatf("irq %b agc_gain %0d after scan shift and rst_n", irq, agc_gain));
   endtask
 
   task automatic check_write(input int addr, input logic [31:0] data, input logic [31:0] want);
@@ -1121,7 +1191,7 @@ module plr_tb;
     check_epochs(source_index);
   endtask
 
-  // A channel retasked with CH_START while the loops run
+  // Channels retasked and restarted while the loops run, and SLOT_LEN changed mid-epoch
   task automatic test_settings();
     bring_up();
     program_case();
@@ -1215,7 +1285,7 @@ module plr_tb;
   initial begin
     forever begin
       @(posedge smp_clk);
-      if (rst_n === 1'b1 && scan_out !== 4'b0000)
+      if (rst_n === 1'b1 && test_mode === 1'b0 && scan_out !== 4'b0000)
         fail($sformatf("scan_out %b in functional operation", scan_out));
     end
   end
@@ -1231,6 +1301,7 @@ module plr_tb;
     scan_en = 1'b0;
     scan_in = 4'b0000;
     source_arm = 1'b0;
+    source_loud = 1'b0;
     smp_stop = 1'b0;
     release_time = 0.0;
     drain_limit = 64;
@@ -1261,7 +1332,7 @@ module plr_tb;
       fail("case file missing");
       finish_run();
     end
-    watchdog_us = 1000.0 + 0.04 * real'(case_words[H_RUN] + case_words[I_SEGMENT_RUN + 1]);
+    watchdog_us = 1500.0 + 0.04 * real'(case_words[H_RUN] + case_words[I_SEGMENT_RUN + 1]);
     fork
       begin
         #(watchdog_us * 1000.0);

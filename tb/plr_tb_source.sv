@@ -5,6 +5,7 @@ module plr_tb_source (
   input  logic        smp_clk,
   input  logic        epoch,
   input  logic        arm,
+  input  logic        loud,
   output logic [5:0]  smp_i,
   output logic [5:0]  smp_q,
   output int          index,
@@ -258,6 +259,9 @@ module plr_tb_source (
         sample_at(index, i_value, q_value);
         smp_i = 6'(i_value);
         smp_q = 6'(q_value);
+      end else if (loud) begin
+        smp_i = 6'(28);
+        smp_q = 6'(-28);
       end else begin
         smp_i = 6'd0;
         smp_q = 6'd0;
