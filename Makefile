@@ -67,8 +67,10 @@ $(BUILD)/equivalence/pass: $(BUILD)/place/place.odb $(BUILD)/hash/equivalence.sh
 	$(call prove,$(BUILD),$(TOP),$(NUM_THREADS))
 	touch $@
 
+SIGNOFF_JOBS ?= 8
+
 signoff-design:
-	signoff run signoff/$(TOP).toml -D build=$(BUILD) --only lock,design,bench --out $(SIGNOFF_OUT)/design
+	signoff run signoff/$(TOP).toml -D build=$(BUILD) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/design
 
 signoff-early: $(BUILD)/place/place.odb
 	signoff run signoff/$(TOP).toml -D build=$(BUILD) --early $(BUILD)/place/placed.def --out $(SIGNOFF_OUT)/early

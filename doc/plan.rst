@@ -402,35 +402,39 @@ stays.
    * - correlator lanes with channel state
      - ``plr_lane`` x 4
      - 18,000
-     - pending
+     - 23,907
    * - loop processor
      - ``plr_loop``
      - 5,000
-     - pending
+     - 9,905
    * - hop scheduler and time base
      - ``plr_hop_sched``, ``plr_timebase``
      - 2,500
-     - pending
+     - 3,039
    * - accumulation manager
      - ``plr_accum_mgr``
      - 2,500
-     - pending
+     - 4,172
    * - sample path, SPI, registers, FIFO control, clocks and resets
      - ``plr_sample_if``, ``plr_spi``, ``plr_regs``, ``plr_meas_fifo``,
        ``plr_clk_rst``
      - 3,000
-     - pending
+     - 9,509
    * - total
      -
      - 31,000
-     - pending
+     - 50,548
 
-The counts at first synthesis replace these planned figures. Note that the
-lanes hold about 620 bits per channel (four 32-bit NCO words, 144 bits of
-accumulators, a 144-bit dump register, the latched phases and a pending
-update), about 10,000 scan flip-flops in all, so the cell area may come out
-above the 0.85 mm2 estimate used below. The outline follows the measured
-netlist either way.
+The first synthesis (slow corner, registers kept by name, commit 6e9a16e)
+gave 50,548 cells, 13,609 of them registers, and 1.215 mm2 of cell area, so the
+planned size is corrected to 50,500 cells. The lanes hold about 590 bits per
+channel (four 32-bit NCO words, 144 bits of accumulators, a 144-bit dump
+register, the latched phases and a pending update), and the registers' 1,184
+bits of per-channel settings with their load muxes make up most of the
+peripheral units' 9,509 cells. The top, ``plr_chip``, adds 16 cells and the 64
+pads. Synthesis settings alone move the count by a large share, which is why
+the specification's limit is set at twice the first estimate. The function is
+the one specified, with nothing added to reach a size and nothing cut.
 
 Floorplan
 ---------
@@ -452,6 +456,10 @@ offset, 360 um a side. Both are rounded up to whole rows and sites (a
 only 2 x 140 + 2 x 180 + 16 x 80 = 1,920 um, so the core sets the die and the
 pads are spread at a pitch of about (2,298 - 640) / 16 = 104 um. The outline
 is fixed at RTL freeze from the measured netlist.
+
+With the measured 1.215 mm2 of cells the floorplan script gives a core of
+1,784.16 um and a die of 2,509.92 um (52.6% at the floorplan, 57.0% after
+placement, commit 6e9a16e). That is the outline until RTL freeze.
 
 Pad ring
 ~~~~~~~~
