@@ -35,7 +35,7 @@ of the plan. A row marked open has no covering run yet.
      - An epoch is exactly eight dumps of every channel, eight frames when
        hopping and eight slots in all-slot operation. The dump index and
        buffer bit come from the time base.
-     - workload, hopping
+     - workload, hop
    * - 3
      - With 512-sample slots in all-slot operation, 64 words arrive every
        123 us and need 16.8 MHz of sustained SCK. At 10 MHz the FIFO
@@ -53,7 +53,7 @@ of the plan. A row marked open has no covering run yet.
        dropped whole and counted. A cut word stays in the FIFO and is sent
        again. Word 0 carries a marker, the channel, the epoch count and a
        start flag.
-     - meas_fifo
+     - fifo
    * - 5
      - SRAMs start with random contents in gate-level runs, so the first
        update after ``rst_n`` reads random loop integrators. After a core
@@ -62,7 +62,7 @@ of the plan. A row marked open has no covering run yet.
      - Valid bits in flip-flops for every loop-state and accumulation entry,
        cleared by ``rst_n`` and the core reset. A channel's first update uses
        the host's initial values.
-     - reset_random, reset_core
+     - resets, core_reset
    * - 6
      - A core reset that clears only the measurement FIFO's write pointer
        (read side idle, no SCK) shows the reader 475 words after two SCK edges,
@@ -71,7 +71,7 @@ of the plan. A row marked open has no covering run yet.
      - Both ends of every crossing are reset by ``rst_n`` alone. The core
        reset stops measurement writes and the read side flushes itself in its
        next frame. A toggle receiver reset alone loads the synchronized value.
-     - reset_core
+     - core_reset
    * - 7
      - ``rst_n`` released while ``spi_cs_n`` is low lets the SPI logic leave
        reset between SCK edges. The rest of the current word is decoded as a
@@ -80,7 +80,7 @@ of the plan. A row marked open has no covering run yet.
      - ``spi_en``, set once the synchronized ``spi_cs_n`` has been seen high,
        releases the SPI domain's reset. The minimum ``spi_cs_n`` high time is
        specified.
-     - reset_rst_n, reset_spi
+     - registers, resets
    * - 8
      - With dumps served before reads, the first channel of an all-slot epoch
        waits behind 15 dumps and its NCO update lands 55 to 58 cycles after its
@@ -114,13 +114,13 @@ of the plan. A row marked open has no covering run yet.
      - minor
      - Frame F+1 is computed during frame F into a second bank, from a 32-bit
        frame number that the host can load.
-     - hopping
+     - hop
    * - 12
      - In the first frame after a reset no burst slots exist yet, so every
        channel accumulates slot 0.
      - minor
      - The time base starts only once frame 0's burst slots are computed.
-     - reset_core, hopping
+     - core_reset, hop
    * - 13
      - A slot length changed from 2,048 to 512 while the count stands at
        1,000 runs the compare past its end.
@@ -133,7 +133,8 @@ of the plan. A row marked open has no covering run yet.
        2^23, and wraps a 24-bit accumulator.
      - minor
      - Saturating accumulators.
-     - open
+     - open at chip level: a saturating slot needs about 45,000 full-scale
+       samples, beyond the testbench's time budget
    * - 15
      - 4 x 7.518 ns is 30.072 ns, not the 30.075 ns sample period, so a core
        that pops exactly every fourth cycle either starves or overflows.
@@ -148,7 +149,7 @@ of the plan. A row marked open has no covering run yet.
      - minor
      - The core keeps its cadence on zero samples with accumulation gated
        off, so the time base and NCOs run on.
-     - reset_sample
+     - track
    * - 17
      - In scan shift, the control-register resets and ``spi_cs_n`` clear or
        toggle registers, and functional outputs on the sample and SPI trees
@@ -183,7 +184,7 @@ of the plan. A row marked open has no covering run yet.
      - minor
      - The interface states the range, the fourth or fifth ``smp_clk`` edge
        after the sample, no wider than two clocks.
-     - open
+     - workload, hop, core_reset (every marker checked)
    * - 22
      - The clock trunk is about 1.6 mm of Manhattan route, not 1 mm.
      - minor
@@ -197,7 +198,7 @@ of the plan. A row marked open has no covering run yet.
      - serious
      - ``SAMPLE_CORR``, a signed one-shot correction of -512 to 511 samples
        applied to the last slot of a frame.
-     - open
+     - hop (seed 2), fifo
    * - 24
      - No code phase is captured at a defined instant. Reading the running NCO
        when the record is written spreads channels by 49 to 784 cycles in
@@ -205,7 +206,7 @@ of the plan. A row marked open has no covering run yet.
      - serious
      - Each lane latches the channel's code and carrier phase on the sample
        that ends its eighth dump, and that sample is the measurement time.
-     - workload, tracking
+     - workload, hop, track
    * - 25
      - A channel retasked to another transmitter resumes the old loop state,
        because only resets clear the valid bits.
@@ -229,7 +230,7 @@ of the plan. A row marked open has no covering run yet.
      - serious
      - The read pointer advances on the edge at which the host samples bit 0,
        with the next word prefetched for that edge.
-     - meas_fifo
+     - fifo
 
 Several parts of the plan were worked through and held: the pad ring (16 pads
 a side need a 1,920 um die against about 2,290 um), the pad counts (37 signal,
