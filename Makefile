@@ -19,7 +19,7 @@ include tools/tools.mk
 
 all: signoff-design check-floorplan check-floorplan-faults signoff-early equivalence picture
 
-ci: signoff-design check-floorplan check-floorplan-faults signoff-early equivalence
+ci: signoff-design check-floorplan check-floorplan-faults signoff-early equivalence scan-shift four-state checks-faults
 
 # Content hashes: each file is rewritten only when what its stage reads has changed
 HASH_synth := $(RTL) design.json tools/synth.tcl tools/tools.mk $(FUNC_SDC)
@@ -98,3 +98,5 @@ signoff: $(BUILD)/place/place.odb
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,synth hash $(STAGES) equivalence signoff)
+
+include scripts/checks.mk

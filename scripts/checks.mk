@@ -1,0 +1,47 @@
+# The project's own checks: scan shift, four-state reset, clock tree, supply current
+include tools/checks_tools.mk
+
+CHECKS_OUT = $(BUILD)/checks
+SCAN_NETLIST ?= $(BUILD)/place/placed.v
+SCAN_REPORT ?= $(BUILD)/place/scan_chains.rpt
+ROUTED_DEF ?= $(BUILD)/final/$(TOP).def
+ROUTED_SPEF ?= $(wildcard $(SIGNOFF_OUT)/full/parasitics/slow_1p08V_125C.spef)
+IR_OUT ?= $(SIGNOFF_OUT)/full/ir
+SUPPLY_CASES = tests/cases/supply_current
+
+.PHONY: checks checks-faults scan-shift four-state clock-tree supply-current
+
+checks: scan-shift four-state clock-tree supply-current
+
+scan-shift: $(BUILD)/place/place.odb
+	python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --report $(SCAN_REPORT) \
+	    --out $(CHECKS_OUT)/scan_shift --simulator '$(check_simulator)'
+
+four-state: $(BUILD)/synth/$(TOP).v
+	python3 scripts/four_state.py --rtl $(RTL) --out $(CHECKS_OUT)/four_state/rtl --simulator '$(check_simulator)'
+	python3 scripts/four_state.py --netlist $< --out $(CHECKS_OUT)/four_state/netlist --simulator '$(check_simulator)'
+
+# The routed layout with the sign-off run's slow-corner parasitics, or with its own extraction where that run has none
+measure_clock_tree = DEF=$(1) SPEF=$(2) SDC=$(FUNC_SDC) openroad -no_init -threads $(NUM_THREADS) -exit scripts/clock_tree.tcl > $(3) 2>&1; \
+	status=$$?; grep -E '^(clock tree:|CLOCK TREE)' $(3); [ $$status -eq 0 ] && grep -q '^CLOCK TREE PASS' $(3)
+
+clock-tree: $(BUILD)/finish/finish.odb
+	@mkdir -p $(CHECKS_OUT)
+	@$(call measure_clock_tree,$(ROUTED_DEF),$(ROUTED_SPEF),$(CHECKS_OUT)/clock_tree.log)
+
+supply-current:
+	python3 scripts/supply_current.py --def $(ROUTED_DEF) --ir $(IR_OUT)
+
+# Each planted fault must make its check fail
+expect_failure = if ( $(1) ) > $(CHECKS_OUT)/faults/$(2).txt 2>&1; then echo "$(2): passed with the fault planted"; exit 1; fi; \
+	echo "$(2): $$(grep -m1 'FAIL' $(CHECKS_OUT)/faults/$(2).txt)"
+
+checks-faults: $(BUILD)/place/place.odb $(BUILD)/synth/$(TOP).v
+	@mkdir -p $(CHECKS_OUT)/faults
+	@$(call expect_failure,python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --report $(SCAN_REPORT) --out $(CHECKS_OUT)/faults/scan_short --simulator '$(check_simulator)' --fault short,scan_short)
+	@$(call expect_failure,python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --report $(SCAN_REPORT) --out $(CHECKS_OUT)/faults/scan_open --simulator '$(check_simulator)' --fault open,scan_open)
+	@$(call expect_failure,python3 scripts/four_state.py --netlist $(BUILD)/synth/$(TOP).v --out $(CHECKS_OUT)/faults/four_state --simulator '$(check_simulator)' --tie-reset 'u_core.u_sample_if.gain_out[0]',four_state_reset)
+	@$(call expect_failure,$(call measure_clock_tree,$(BUILD)/place/placed.def,,$(CHECKS_OUT)/faults/clock_tree.log),clock_tree_placed)
+	@for case in over unparsed missing; do \
+	    $(call expect_failure,python3 scripts/supply_current.py --def $(SUPPLY_CASES)/strap.def --ir $(SUPPLY_CASES)/$$case --nets VDD,supply_$$case); \
+	done
