@@ -483,8 +483,15 @@ Registers
 
 Other addresses read 0 and ignore writes. Undefined bits read 0.
 
-A disabled channel neither accumulates, dumps nor reports. ``CH_START`` bits
-are set by writing 1 and cleared when taken at an epoch start. ``irq`` is high
+A disabled channel neither accumulates, dumps nor reports, and its NCOs keep
+running. A channel that is enabled without a ``CH_START`` carries on from that
+state, so the host starts every channel that it enables. ``CH_START`` bits are
+set by writing 1 and cleared when taken at an epoch start. A start discards
+the channel's dumps of the epoch that has just ended, so that epoch gives the
+channel no record and no update. ``CARR_INIT``, ``CODE_INIT`` and ``DECIM`` are
+read when the loop processor uses them, so the host changes a channel's
+initial values only while the channel is disabled or ahead of its
+``CH_START``. ``irq`` is high
 while ``OVERFLOW`` and ``IRQ_OVERFLOW_EN`` are set, or the FIFO level is at
 least ``IRQ_LEVEL`` and ``IRQ_LEVEL_EN`` is set.
 
@@ -492,9 +499,12 @@ AGC. In automatic mode the gain starts at the manual value and is changed at
 the end of every 1,024 samples: down by one (not below 0) if more than the
 high count of them had ``|I| >= 24`` or ``|Q| >= 24``, up by one (not above 63)
 if fewer than the low count did. In manual mode the gain is the manual value.
+Switching to automatic mode starts from the manual value, and a manual value
+written while in automatic mode is taken at the next switch.
 ``agc_gain`` follows the gain within four sample clocks.
 
-Epoch output. ``epoch`` is high for one sample clock for each epoch start. It
+Epoch output. ``epoch`` is high for one sample clock for each epoch start,
+the first one being the start of the time base. It
 rises on the fourth or fifth rising edge of ``smp_clk`` after the one that
 took the epoch's first sample.
 
@@ -559,6 +569,10 @@ Resets
      - a new command at edge 1
 
 While ``rst_n`` is low, ``irq`` and ``epoch`` are 0 and ``agc_gain`` is 32.
+Since ``CTRL.CORE_RESET`` is set by ``rst_n``, ``DROPS`` counts the samples
+taken from the release on until the host clears it. The performance counters
+run while the time base runs, so a host reads a consistent set once the
+sample clock has stopped or while the core reset is set.
 Samples taken during the core or sample path reset are dropped and counted in
 ``DROPS``. A ``rst_n`` release in the middle of a SPI frame takes effect at
 the next frame. While the core reset is set the time base stops and restarts
