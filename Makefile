@@ -9,12 +9,13 @@ TOP := plr_chip
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
-STAGES := floorplan macros scan pdn place
+STAGES := floorplan macros scan pdn place cts route eco finish
 FLOW_COMMON := flow/common.tcl flow/settings.tcl $(FUNC_SDC)
+FLOW_CORNERS := flow/corners.tcl $(FLOW_COMMON)
 
 include tools/tools.mk
 
-.PHONY: all ci synth layout $(STAGES) equivalence signoff-design signoff-early check-floorplan check-floorplan-faults picture signoff clean FORCE
+.PHONY: all ci synth layout $(STAGES) gds equivalence signoff-design signoff-early signoff-quick check-floorplan check-floorplan-faults picture routed-picture signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: signoff-design check-floorplan check-floorplan-faults signoff-early equivalence picture
@@ -28,6 +29,11 @@ HASH_macros := flow/macros.tcl $(FLOW_COMMON)
 HASH_scan := flow/scan.tcl $(FLOW_COMMON)
 HASH_pdn := flow/pdn.tcl $(FLOW_COMMON)
 HASH_place := flow/place.tcl flow/scan.tcl $(FLOW_COMMON)
+HASH_cts := flow/cts.tcl $(FLOW_CORNERS)
+HASH_route := flow/route.tcl $(FLOW_CORNERS)
+HASH_eco := flow/eco.tcl $(FLOW_CORNERS)
+HASH_finish := flow/finish.tcl $(FLOW_CORNERS)
+HASH_gds := scripts/def_to_gds.py scripts/add_sealring.py scripts/merge_fill.py scripts/dense_fill.py
 HASH_equivalence := $(EQUIV_FILES) $(RTL)
 
 $(BUILD)/hash/%.sha256: FORCE
@@ -49,6 +55,10 @@ $(BUILD)/macros/macros.odb: $(BUILD)/floorplan/floorplan.odb $(BUILD)/hash/macro
 $(BUILD)/scan/scan.odb: $(BUILD)/macros/macros.odb $(BUILD)/hash/scan.sha256
 $(BUILD)/pdn/pdn.odb: $(BUILD)/scan/scan.odb $(BUILD)/hash/pdn.sha256
 $(BUILD)/place/place.odb: $(BUILD)/pdn/pdn.odb $(BUILD)/hash/place.sha256
+$(BUILD)/cts/cts.odb: $(BUILD)/place/place.odb $(BUILD)/hash/cts.sha256
+$(BUILD)/route/route.odb: $(BUILD)/cts/cts.odb $(BUILD)/hash/route.sha256
+$(BUILD)/eco/eco.odb: $(BUILD)/route/route.odb $(BUILD)/hash/eco.sha256
+$(BUILD)/finish/finish.odb: $(BUILD)/eco/eco.odb $(BUILD)/hash/finish.sha256
 
 $(BUILD)/%.odb:
 	@mkdir -p $(@D)
@@ -58,7 +68,36 @@ floorplan: $(BUILD)/floorplan/floorplan.odb
 macros: $(BUILD)/macros/macros.odb
 scan: $(BUILD)/scan/scan.odb
 pdn: $(BUILD)/pdn/pdn.odb
-place layout: $(BUILD)/place/place.odb
+place: $(BUILD)/place/place.odb
+cts: $(BUILD)/cts/cts.odb
+route: $(BUILD)/route/route.odb
+eco: $(BUILD)/eco/eco.odb
+finish layout: $(BUILD)/finish/finish.odb
+
+# GDS: cells, pads and SRAMs streamed from the final DEF, the seal ring, the kit's fill, then a denser metal fill
+# The front-end fill takes about 16 minutes and 19 GB, the metal fill about 8: make -j2 gds runs them side by side.
+KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+KIT_KLAYOUT_RUN := PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts
+FINAL := $(BUILD)/final/$(TOP)
+gds: $(FINAL).gds
+$(FINAL)_sealed.gds: $(BUILD)/finish/finish.odb $(BUILD)/hash/gds.sha256
+	$(PYTHON_EXE) scripts/def_to_gds.py $(FINAL).def $(FINAL)_cells.gds > $(BUILD)/final/gds.log 2>&1
+	$(KIT_KLAYOUT_RUN)/sealring.py -rd width=$$(cat $(BUILD)/final/die_um) -rd height=$$(cat $(BUILD)/final/die_um) \
+	    -rd output=$(FINAL)_sealring.gds >> $(BUILD)/final/gds.log 2>&1
+	$(PYTHON_EXE) scripts/add_sealring.py $(FINAL)_cells.gds $(FINAL)_sealring.gds $@ >> $(BUILD)/final/gds.log 2>&1
+$(FINAL)_metal_fill.gds: $(FINAL)_sealed.gds
+	$(KIT_KLAYOUT_RUN)/filler.py -rd output_file=$@ -rd no_activ $< > $(BUILD)/final/metal_fill.log 2>&1
+$(FINAL)_front_fill.gds: $(FINAL)_sealed.gds
+	$(KIT_KLAYOUT_RUN)/filler.py -rd output_file=$@ -rd no_metal -rd no_topmetal $< > $(BUILD)/final/front_fill.log 2>&1
+$(FINAL).gds: $(FINAL)_metal_fill.gds $(FINAL)_front_fill.gds
+	$(PYTHON_EXE) scripts/merge_fill.py $^ $(FINAL)_kit_fill.gds >> $(BUILD)/final/gds.log 2>&1
+	$(PYTHON_EXE) scripts/dense_fill.py $(FINAL)_kit_fill.gds $@.new.gds >> $(BUILD)/final/gds.log 2>&1
+	mv $@.new.gds $@
+
+# Views of the bond pad, which the kit ships as LEF and GDS only
+BONDPAD_VIEWS := $(BUILD)/views/bondpad_70x70.lib $(BUILD)/views/bondpad_70x70.v
+$(BONDPAD_VIEWS) &: scripts/bondpad_views.py
+	python3 scripts/bondpad_views.py $(BUILD)/views
 
 # Checks
 equivalence: $(BUILD)/equivalence/pass
@@ -69,10 +108,10 @@ $(BUILD)/equivalence/pass: $(BUILD)/place/place.odb $(BUILD)/hash/equivalence.sh
 
 SIGNOFF_JOBS ?= 8
 
-signoff-design:
+signoff-design: $(BONDPAD_VIEWS)
 	signoff run signoff/$(TOP).toml -D build=$(BUILD) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/design
 
-signoff-early: $(BUILD)/place/place.odb
+signoff-early: $(BUILD)/place/place.odb $(BONDPAD_VIEWS)
 	signoff run signoff/$(TOP).toml -D build=$(BUILD) --early $(BUILD)/place/placed.def --out $(SIGNOFF_OUT)/early
 
 check-floorplan: $(BUILD)/place/place.odb
@@ -88,13 +127,21 @@ check-floorplan-faults: $(BUILD)/place/place.odb
 	    echo "check_floorplan fails with $$fault: $$(grep -m1 FAIL $(BUILD)/place/fault_$$fault.txt)"; \
 	done
 
+routed-picture: runs/routed.png
+runs/routed.png: $(BUILD)/finish/finish.odb scripts/routed_picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(FINAL).def IMAGE=$@ openroad -no_init -exit scripts/routed_picture.tcl > $(BUILD)/final/picture.log 2>&1
+
 picture: runs/placed.png
 runs/placed.png: $(BUILD)/place/place.odb scripts/placed_picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/place/placed.def IMAGE=$@ openroad -no_init -exit scripts/placed_picture.tcl > $(BUILD)/place/picture.log 2>&1
 
-# Whole sign-off, outside CI
-signoff: $(BUILD)/place/place.odb
-	signoff run signoff/$(TOP).toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/full
+# Whole sign-off, outside CI, in both modes at every corner; one run at a time
+signoff: $(FINAL).gds $(BONDPAD_VIEWS)
+	signoff run signoff/$(TOP).toml -D build=$(BUILD) --record --out $(SIGNOFF_OUT)/full
+
+# Timing and limits alone, between layouts
+signoff-quick: $(FINAL).gds $(BONDPAD_VIEWS)
+	signoff run signoff/$(TOP).toml -D build=$(BUILD) --only slack,electrical --out $(SIGNOFF_OUT)/quick
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,synth hash $(STAGES) equivalence signoff)

@@ -22,7 +22,9 @@ proc read_flow_constraints {} {
     if {[info exists ::clock_tree_built] && $::clock_tree_built} { set_propagated_clock [all_clocks] }
 }
 
+# Every stage after the clock tree reads the SDC in its form for a built tree, with propagated clocks.
 proc open_corner_stage {stage} {
+    set ::clock_tree_built [expr {$stage ne "place"}]
     read_db $::build/$stage/$stage.odb
     read_corner_libraries [design_macros]
     read_flow_constraints

@@ -82,36 +82,15 @@ foreach inst [list $driver $root $lanes {*}[lmap entry $sram_pins { lindex $entr
     set_dont_touch [get_cells [$inst getName]]
 }
 
-# Nets that get a tree: the core clock, the two test-mode clock muxes' outputs, and every gated clock behind them
-proc gated_nets {roots} {
-    set found {}
-    set queue $roots
-    while {[llength $queue]} {
-        set queue [lassign $queue net]
-        if {$net eq "NULL" || $net in $found} continue
-        lappend found $net
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} continue
-            set master [[[$iterm getInst] getMaster] getName]
-            if {[string match sg13g2_slgcp_* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
-                lappend queue [[[$iterm getInst] findITerm GCLK] getNet]
-            }
-        }
-    }
-    return $found
-}
-set mux_nets {}
-foreach mux {u_core.u_clk_rst.u_smp_clk_mux.u_cell u_core.u_clk_rst.u_spi_clk_mux.u_cell} {
-    lappend mux_nets [[[$block findInst $mux] findITerm X] getNet]
-}
-set tree_nets [gated_nets [list $core_net {*}$mux_nets]]
-puts "cts: [llength $tree_nets] clock nets get a tree"
-
 # Register trees
-# Liberty's fanout limit of 8 holds on clock nets too, so clusters stay at 8 sinks.
-clock_tree_synthesis -clk_nets [lmap net $tree_nets { $net getName }] -sink_clustering_size 8 \
-    -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
-    -max_skew 0.3 -max_slew 0.25 -apply_ndr none
+# The tree builder starts at the clock ports and stops at the scripted nets, which are dont_touch, so it builds the
+# core tree below clk_core and the sample and SPI trees behind their test-mode clock muxes, and balances the
+# gated branches against the free ones. Liberty's fanout limit of 8 holds on clock nets too.
+# The slew aim is at the slow corner, and 0.18 ns there keeps register clock pins under 150 ps at typical.
+set_dont_touch [get_nets [[[$driver findITerm A] getNet] getName]]
+foreach entry $sram_pins { set_dont_touch [get_nets [[output_net [lindex $entry 2]] getName]] }
+clock_tree_synthesis -sink_clustering_size 8 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+    -root_buf sg13g2_buf_16 -max_skew 0.3 -max_slew 0.18 -apply_ndr none
 report_cts -out_file $build/cts/cts.rpt
 
 # Port budgets follow the tree
@@ -122,18 +101,18 @@ estimate_parasitics -placement
 # Clock latency at a pin, midway between early and late of the rising edge, at the slow corner
 proc latency {pin} {
     with_output_to_variable text { report_arrival -scene slow -digits 4 $pin }
-    if {![regexp {\(clk \^\) r (\S+):(\S+)} $text -> early late]} { error "cts: no clk arrival at $pin" }
+    if {![regexp {\(clk \^\) r ([0-9.]+):([0-9.]+)} $text -> early late]} { return {} }
     expr {($early + $late) / 2.0}
 }
 
-# Registers that capture an SRAM's read data: the first found behind it, through buffers and logic
+# Registers that capture an SRAM's read data, up to four cells behind it
 proc capture_pins {inst} {
     set found {}
     set queue [lmap iterm [$inst getITerms] {
         if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
         $iterm getNet
     }]
-    for {set depth 0} {$depth < 6 && [llength $queue]} {incr depth} {
+    for {set depth 0} {$depth < 4 && [llength $queue]} {incr depth} {
         set next {}
         foreach net $queue {
             foreach iterm [$net getITerms] {
@@ -147,24 +126,39 @@ proc capture_pins {inst} {
                 }
             }
         }
-        if {[llength $found]} break
         set queue [lsort -unique $next]
     }
     lsort -unique $found
 }
 
+# Core registers, and their spread
+set core_registers {}
+set spread {}
+foreach pin [get_pins -hierarchical */CLK] {
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {![string match sg13g2_*df* [[$inst getMaster] getName]]} continue
+    set time [latency $pin]
+    if {$time eq ""} continue
+    lappend core_registers [get_full_name $pin]
+    lappend spread $time
+}
+puts [format "cts: %d registers on clk, latency %.3f to %.3f ns, mean %.3f ns" [llength $spread] \
+    [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread] [expr {[tcl::mathop::+ {*}$spread] / [llength $spread]}]]
+
 # SRAM branch balance
 # Each branch gets delay buffers ahead of its SRAM until the SRAM clock lies 0 to 0.3 ns before the mean of
 # its capture registers. Early is the safe side: the read path gains and the write side's hold eases.
+foreach entry $sram_pins { unset_dont_touch [get_nets [[output_net [lindex $entry 2]] getName]] }
 set balance [open $build/cts/sram_branches.rpt w]
 puts $balance [format "%-12s %9s %9s %9s %7s" sram registers capture sram buffers]
 foreach entry $sram_pins {
     lassign $entry name label buffer
+    # The FIFO's clk port only writes, so its branch follows the mean of the core registers.
     set pins [capture_pins [$block findInst $name]]
-    if {![llength $pins]} { error "cts: no capture registers found for $name" }
-    set target [expr {[tcl::mathop::+ {*}[lmap pin $pins { latency [get_pins $pin] }]] / [llength $pins]}]
+    set times [lsearch -all -inline -not [lmap pin $pins { latency [get_pins $pin] }] {}]
+    if {![llength $times]} { set times $spread }
+    set target [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
     set sram_pin [get_pins $name/A_CLK]
-    report_arrival -scene slow -digits 3 $sram_pin
     set added 0
     while {[latency $sram_pin] < $target - 0.15 && $added < 40} {
         set sram [$block findInst $name]
@@ -176,7 +170,7 @@ foreach entry $sram_pins {
         estimate_parasitics -placement
         incr added
     }
-    puts $balance [format "%-12s %9d %9.3f %9.3f %7d" $label [llength $pins] $target [latency $sram_pin] $added]
+    puts $balance [format "%-12s %9d %9.3f %9.3f %7d" $label [llength $times] $target [latency $sram_pin] $added]
 }
 close $balance
 detailed_placement

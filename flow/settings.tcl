@@ -46,6 +46,9 @@ set supply_pad_masters {VDD sg13g2_IOPadVdd VSS sg13g2_IOPadVss IOVDD sg13g2_IOP
 # Macros: instance pattern, x from the core's west or east edge, y from its south or north edge or as a
 # share of its height, orientation, and halos west, south, east, north.
 # Accumulation 2 sits over the gap between 0 and 1, 160 um above the south row.
+# The measurement FIFO stands under loop state B as B stands under A, so no macro lies across the middle
+# band of the core, which carries the traffic between the north and south units. At 0.44 of the core height it
+# closed 40% of the vertical tracks there and left global routing 58,000 tracks over capacity.
 set macro_gap_south 40
 set macro_channel_loop 80
 set macro_channel_accum 160
@@ -54,8 +57,8 @@ set macro_halo_pin_channel 10
 set macros {
     hop_table   *u_hop_sched.u_sram.*   {west 0}       {north 0}             R0 {40 40 40 40}
     loop_a      *u_loop.u_sram_a.*      {east 0}       {north 0}             R0 {40 10 40 40}
-    loop_b      *u_loop.u_sram_b.*      {east 0}       {below loop_a 80}     R0 {40 40 40 40}
-    meas_fifo   *u_meas_fifo.u_sram.*   {east 0}       {share 0.44}          R0 {40 40 40 40}
+    loop_b      *u_loop.u_sram_b.*      {east 0}       {below loop_a 80}     R0 {40 10 40 40}
+    meas_fifo   *u_meas_fifo.u_sram.*   {east 0}       {below loop_b 80}     R0 {40 40 40 40}
     accum_1     *u_accum_mgr.u_sram1.*  {east 0}       {south 0}             MX {40 40 40 10}
     accum_0     *u_accum_mgr.u_sram0.*  {west_of accum_1 40} {south 0}       MX {40 40 40 10}
     accum_2     *u_accum_mgr.u_sram2.*  {over_gap accum_0 accum_1} {above accum_1 160} R0 {40 10 40 40}

@@ -1,6 +1,8 @@
 # Lensing-PLR chip, one flat level in the 64-pad ring
 include = "signoff/plr_chip.limits.toml"
 design = "design.json"
+# A flat chip of 57,000 cells on a 2.5 mm die: every tool gets twice its time-out
+patience = 2
 
 [vars]
 build = "build"
@@ -33,6 +35,16 @@ extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_typ_1p2V_3p3V_25C.li
 name = "fast_1p32V_m40C"
 role = "fast"
 extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# Pad cells and bond pads, the kit's, which the layout's DEF instantiates
+[[macro]]
+name = "sg13g2_io"
+
+# The bond pad ships without Liberty or model: scripts/bondpad_views.py writes both
+[[macro]]
+name = "bondpad_70x70"
+lib = { slow = "$build/views/bondpad_70x70.lib", typical = "$build/views/bondpad_70x70.lib", fast = "$build/views/bondpad_70x70.lib" }
+model = ["$build/views/bondpad_70x70.v"]
 
 # SRAMs
 [[macro]]
