@@ -1,0 +1,75 @@
+Runs
+====
+
+One row for each run that decided something. Setup and hold are the flow's
+own slow-corner figures (hold at the fast corner where it is worse), on
+placement estimates up to the clock tree and on global routes after it.
+Overflow is the global router's count of tracks over capacity, and DRC the
+detailed router's count. Utilization is cell area over core area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Utilization
+     - Record
+   * - first placement
+     - placement
+     - -0.179
+     - -0.302
+     -
+     -
+     -
+     57.0%
+     - ``place_first.rst``
+   * - chains restitched
+     - placement
+     - -0.024
+     - -0.024
+     -
+     -
+     -
+     57.0%
+     - ``place_first.rst``
+   * - first clock tree
+     - clock tree
+     - 0.243
+     - 0
+     - 0.100
+     -
+     -
+     57.1%
+     - ``cts_first.rst``
+   * - first route, grid walls
+     - detailed route (abandoned)
+     - -0.938
+     - -14.400
+     - 0.082
+     - 511,613
+     - 9,120,491
+     -
+     - ``route_first.rst``
+   * - unit regions
+     - global route
+     - -0.419
+     - -71.445
+     - 0.100
+     - 751,234
+     -
+     -
+     - ``route_first.rst``
+   * - grid walls removed
+     - global route
+     - -0.077
+     - -2.507
+     - 0.100
+     - 57,955
+     -
+     57.1%
+     - ``route_first.rst``
