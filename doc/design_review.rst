@@ -6,7 +6,7 @@ counts against the floorplan, timing budgets across clock boundaries and
 corners, the clock and power plans, and the design's own hazards. Each row
 below is a case that failed, with the fix now in the plan or the Lensing-PLR
 interface and the run that covers it. Rows 23 to 27 come from a second reading
-of the plan. A row marked open has no covering run yet.
+of the plan, and row 28 from the first routes. A row marked open has no covering run yet.
 
 .. list-table::
    :header-rows: 1
@@ -231,6 +231,16 @@ of the plan. A row marked open has no covering run yet.
      - The read pointer advances on the edge at which the host samples bit 0,
        with the next word prefetched for that edge.
      - fifo
+   * - 28
+     - With the measurement FIFO flush east at 0.44 of the core height, its
+       703 um close Metal2 and Metal4 over 40% of the band that carries the
+       traffic between the northern and southern units, and global routing
+       stays 58,000 tracks over capacity.
+     - serious
+     - The FIFO stands under loop state B with an 80 um channel, so no macro
+       lies across the middle band. Global routing then had 2,580 tracks
+       over and detailed routing closed with no violation.
+     - floorplan check (scripts/check_floorplan.py), first routes record
 
 Several parts of the plan were worked through and held: the pad ring (16 pads
 a side need a 1,920 um die against about 2,290 um), the pad counts (37 signal,

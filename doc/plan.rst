@@ -527,9 +527,9 @@ and are snapped inward to the 0.48 um sites and 3.78 um rows.
      - 787.5, 1,363.3
    * - measurement FIFO
      - C - 702.83
-     - 0.44 C
+     - C - 425.69
      - R0, south
-     - 869.2, 691.7
+     - 869.2, 1,146.8
    * - partial accumulation 0
      - C - 1,232.96
      - 0
@@ -552,6 +552,17 @@ the east edge and the southwest corner region needs 250 um, so these positions
 hold for any core of 1,483 um or more. That is 53% utilization with 17% less
 cell area than estimated. Between the hop table and loop state A the north
 edge keeps C - 1,201 um free, 371 um at the estimated outline.
+
+The measurement FIFO was first placed flush east with its bottom edge at 0.44
+of the core height. At that height its 703 um closed Metal2 and Metal4 over
+40% of the width of the band that carries all traffic between the northern
+units (loop processor, registers, scheduler) and the southern ones (lanes,
+accumulation manager), and global routing stayed 58,000 tracks over capacity.
+It now stands under loop state B as B stands under A, with an 80 um channel
+and B's south halo at 10 um, which left 2,580 tracks over at global route and
+a clean detailed route (see the run record of the first routes). The FIFO's
+position in the table above is the one now used, and the remaining figures
+are for the first outline's estimate.
 
 Channels and halos
 ~~~~~~~~~~~~~~~~~~
@@ -598,9 +609,9 @@ Regions
    * - northwest, under the hop table
      - ``u_hop_sched``
      - beside its SRAM and the lanes that it gates
-   * - northeast, between loop state B and the FIFO
+   * - northeast, west of and under the stacked loop state and FIFO macros
      - ``u_loop``
-     - record writes go straight down into the FIFO
+     - record writes go straight across into the FIFO
    * - under the FIFO
      - ``u_spi``, ``u_regs``, ``u_meas_fifo`` control
      - SPI nets come down from the north pads at 50 ns timing
