@@ -25,25 +25,26 @@ set_case_analysis 0 [get_ports scan_en]
 set_driving_cell -lib_cell sg13g2_IOPadOut16mA -pin pad [all_inputs]
 set_load 10.0 [all_outputs]
 
-# Budgets count from the mean clock arrival at the registers
-source /opt/signoff/sdc.tcl
+# Budgets count from the clock's edge at its pin
+# Every signal pin sits on a pad, and at pads the specification's budgets are held against the clock pin's
+# edge, not the registers' mean arrival. The clock tree's latency is then timed on the register side.
 
 # Sample interface, forwarded with smp_clk
-set sample [at_mean_arrival smp_clk]
+set sample [list -clock smp_clk]
 set_input_delay {*}$sample -max 13.5 [get_ports {smp_i[*] smp_q[*]}]
 set_input_delay {*}$sample -min 0.0 [get_ports {smp_i[*] smp_q[*]}]
 set_output_delay {*}$sample -max 12.0 [get_ports {agc_gain[*] epoch}]
 set_output_delay {*}$sample -min 0.0 [get_ports {agc_gain[*] epoch}]
 
 # SPI, both directions on the rising edge of spi_sck
-set spi [at_mean_arrival spi_sck]
+set spi [list -clock spi_sck]
 set_input_delay {*}$spi -max 20.0 [get_ports {spi_cs_n spi_mosi}]
 set_input_delay {*}$spi -min 0.0 [get_ports {spi_cs_n spi_mosi}]
 set_output_delay {*}$spi -max 25.0 [get_ports spi_miso]
 set_output_delay {*}$spi -min 0.0 [get_ports spi_miso]
 
 # Test, reset and interrupt pins, 30% of the core period each way
-set core [at_mean_arrival clk]
+set core [list -clock clk]
 set_input_delay {*}$core -max 2.256 [get_ports {test_mode scan_en scan_in[*] rst_n}]
 set_input_delay {*}$core -min 0.0 [get_ports {test_mode scan_en scan_in[*] rst_n}]
 set_output_delay {*}$core -max 2.256 [get_ports {scan_out[*] irq}]

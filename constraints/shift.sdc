@@ -23,11 +23,12 @@ set_case_analysis 1 [get_ports rst_n]
 set_driving_cell -lib_cell sg13g2_IOPadOut16mA -pin pad [all_inputs]
 set_load 10.0 [all_outputs]
 
-# Budgets count from the mean clock arrival at the registers
-source /opt/signoff/sdc.tcl
+# Budgets count from the clock's edge at its pin
+# Every signal pin sits on a pad, and at pads the specification's budgets are held against the clock pin's
+# edge, not the registers' mean arrival. The clock tree's latency is then timed on the register side.
 
 # Every port, 30% of the scan period each way
-set scan [at_mean_arrival scan_clk]
+set scan [list -clock scan_clk]
 set inputs [get_ports {smp_i[*] smp_q[*] spi_cs_n spi_mosi test_mode scan_en scan_in[*]}]
 set_input_delay {*}$scan -max 12.0 $inputs
 set_input_delay {*}$scan -min 0.0 $inputs
