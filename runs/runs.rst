@@ -73,3 +73,30 @@ detailed router's count. Utilization is cell area over core area.
      -
      57.1%
      - ``route_first.rst``
+   * - FIFO under loop state B
+     - global route
+     - 0.049
+     - 0
+     - 0.100
+     - 2,580
+     -
+     -
+     - ``route_first.rst``
+   * - first clean route, first whole sign-off
+     - GDS, sign-off
+     - -1.419
+     - -229.5
+     - -0.339
+     - 2,024
+     - 0 (sign-off DRC 4)
+     - 58.2%
+     - ``signoff_first.rst``
+   * - routed ECO on extracted wires
+     - ECO
+     - -0.891
+     - -214.3
+     - 0.110
+     -
+     - 0
+     -
+     - ``signoff_first.rst``

@@ -103,3 +103,22 @@ The kit's metal fill keeps 1.5 to 2 um from the wires, and three 800 um
 windows over the lanes reach only 22.8 to 25.0% on Metal3 (one at 24.2% on
 Metal1), against 25%. A denser fill of our own at the rules' least spacing is
 added after the kit's.
+
+Routed ECO
+----------
+
+``flow/eco.tcl`` extracts the routed database, repairs limits (10% in hand),
+setup and hold inside an incremental global route, and routes again from the
+wires left. The router's own repair loop (``repair_routed_timing``) stopped
+with an internal error on this database (LPN-0009, an index out of bounds),
+so the round is written out. On the flow's extraction it took setup from
+-0.910 to -0.891 ns and hold from 0.138 to 0.306 ns at the slow corner (fast
+hold 0.076 to 0.110 ns), and detailed routing closed with no violation. Also
+cutting every wire over 800 um added 2,662 buffers, after which the route
+did not close (479 violations), so that was dropped. The setup misses need
+more than cell changes: the registers of ``u_regs`` that feed the loop
+filter sit about 1 mm from it.
+
+Extraction in the flow needs ``extract_parasitics -for_timing``. Without it
+the timer kept placement estimates, which is why the first ECO reports showed
+hold misses of 1.2 ns into the SRAMs that sign-off did not see.
