@@ -10,7 +10,7 @@ report_corners $build/eco/before.rpt
 report_checks -path_delay min -group_path_count 20 -format end -digits 3 >> $build/eco/before.rpt
 report_checks -path_delay max -group_path_count 20 -format end -digits 3 >> $build/eco/before.rpt
 
-# Repair on the extracted wires
+# Repair of limits and hold on the extracted wires
 # The router's own repair loop stops with an internal error on this database, so the round is written out:
 # repairs inside an incremental global route, then a detailed route that goes on from the wires left.
 # Long nets from weak drivers (a register in the northwest driving 525 fF to the loop processor in the
@@ -18,11 +18,12 @@ report_checks -path_delay max -group_path_count 20 -format end -digits 3 >> $bui
 # over 800 um as well added 2,662 buffers, and the route then did not close (479 violations).
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.05
+# No setup repair here: on the congested middle band 1,131 setup buffers left the incremental route with 327
+# violations, and sizing alone (2,082 cells) with 175. Setup is left to placement.
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 global_route -end_incremental -allow_congestion
-detailed_route -droute_time_limit 1800 -verbose 1
+detailed_route -droute_time_limit 2400 -verbose 1
 
 # Antennas of the rerouted nets
 if {[check_antennas]} {

@@ -4,8 +4,9 @@ Runs
 One row for each run that decided something. Setup and hold are the flow's
 own slow-corner figures (hold at the fast corner where it is worse), on
 placement estimates up to the clock tree and on global routes after it.
-Overflow is the global router's count of tracks over capacity, and DRC the
-detailed router's count. Utilization is cell area over core area.
+Rows with a whole sign-off give its figures. Overflow is the global router's
+count of tracks over capacity, and DRC the detailed router's count.
+Utilization is cell area over core area.
 
 .. list-table::
    :header-rows: 1
@@ -100,3 +101,12 @@ detailed router's count. Utilization is cell area over core area.
      - 0
      -
      - ``signoff_first.rst``
+   * - pin-edge budgets, ECO of limits and hold, second whole sign-off
+     - GDS, sign-off
+     - -1.052
+     - -70.5
+     - -2.269 (shift)
+     - 7,928
+     - 0 (sign-off DRC 1)
+     - 58.9%
+     - ``signoff_second.rst``

@@ -7,6 +7,6 @@ read_lef $platform/lef/bondpad_70x70.lef
 foreach lef [glob $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_*_bm_bist.lef] { read_lef $lef }
 read_def $::env(DEF)
 
-# Signal and supply wires would hide the tree, so only clock nets are drawn
-save_image -width 1200 -display_option {Nets/Signal false} -display_option {Nets/Power false} \
-    -display_option {Nets/Ground false} -display_option {Nets/Clock true} $::env(IMAGE)
+# Signal wires would hide everything else, so the grid and the clock nets are drawn over the macros.
+# save_image keeps only the last -display_option it is given.
+save_image -width 700 -display_option {Nets/Signal false} $::env(IMAGE)
