@@ -278,11 +278,41 @@ module plr_loop
     end
   end
 
-  assign job_carr_init = carr_init[job_ch];
-  assign job_code_init = code_init[job_ch];
+  // Initial values, taken once a job, with the state read
+  // The registers cut the 16-to-1 selection of the far setting registers off the
+  // filter's adders. The host changes these only ahead of a channel's start.
+  always_ff @(posedge state_gclk or negedge clk_rst_n) begin
+    if (!clk_rst_n) begin
+      job_carr_init <= '0;
+      job_code_init <= '0;
+    end else begin
+      job_carr_init <= carr_init[job_ch];
+      job_code_init <= code_init[job_ch];
+    end
+  end
+
   assign job_integrator = job_valid ? captured_a[63:32] : job_carr_init;
   assign job_epoch = job_valid ? captured_a[31:0] : 32'd0;
   assign job_first = job_valid ? captured_first : 1'b1;
+
+  // Next epoch count for the state write
+  logic [31:0] next_epoch;
+  logic        epoch_gclk;
+
+  plr_clock_gate u_gate_epoch (
+    .clk(clk),
+    .enable(state_ready),
+    .test_enable(test_enable),
+    .gclk(epoch_gclk)
+  );
+
+  always_ff @(posedge epoch_gclk or negedge clk_rst_n) begin
+    if (!clk_rst_n) begin
+      next_epoch <= '0;
+    end else begin
+      next_epoch <= job_epoch + 32'd1;
+    end
+  end
 
   // Decimation
   logic report;
@@ -381,7 +411,7 @@ module plr_loop
   assign upd_valid = update_send && !start[job_ch];
   assign rec_dropped = drop_send && !start[job_ch];
   assign rec_wr = record_on && !(first_word && start[job_ch]);
-  assign state_din_a = {upd_carr_freq, job_epoch + 32'd1};
+  assign state_din_a = {upd_carr_freq, next_epoch};
   assign state_din_b = {63'd0, job_first && !record_on};
 
   // Record words
