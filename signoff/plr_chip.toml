@@ -76,12 +76,13 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock tree to another, on scan paths only"
 
-# Crossings. The shift mode has one clock and the reset held inactive.
+# Crossings. The shift mode has one clock and the reset held inactive, so only func is searched.
 [[crossing]]
-scheme = "other"
+scheme = "static"
 from = ["rst_n"]
-modes = ["shift"]
-reason = "rst_n is held high in shift, and test_mode bypasses the reset synchronizers there"
+to = ["u_core.u_spi.*", "u_core.u_meas_fifo.rd_*", "u_core.u_meas_fifo.u_clear_sync.*", "u_core.u_meas_fifo.u_wr_ptr_sync.*"]
+modes = ["func"]
+reason = "the SPI domain's reset is asserted through the clk reset synchronizer's asynchronous clear and released from clk while spi_sck is stopped, since the first frame after a reset starts only once spi_cs_n has been high for 100 ns"
 
 [[crossing]]
 scheme = "reset"
@@ -141,5 +142,5 @@ reason = "SPI select seen in clk, to release the SPI reset once it has been high
 
 [[crossing]]
 scheme = "static"
-from = ["u_core.u_clk_rst.spi_en"]
-reason = "SPI reset release, which changes only while spi_cs_n is high and spi_sck is stopped"
+from = ["u_core.u_clk_rst.spi_en", "u_core.u_clk_rst.spi_fresh", "u_core.u_clk_rst.u_clk_reset.stages[1]"]
+reason = "SPI reset release from the clk reset synchronizer, its one-cycle pulse after rst_n and spi_en, which change only while spi_cs_n is high and spi_sck is stopped"
