@@ -291,11 +291,11 @@ module plr_loop
     end
   end
 
-  assign job_integrator = job_valid ? captured_a[63:32] : job_carr_init;
   assign job_epoch = job_valid ? captured_a[31:0] : 32'd0;
   assign job_first = job_valid ? captured_first : 1'b1;
 
-  // Next epoch count for the state write
+  // Integrator and next epoch count, registered once the state is in
+  // The capture registers sit beside SRAM A, about 0.5 mm from the filter.
   logic [31:0] next_epoch;
   logic        epoch_gclk;
 
@@ -308,8 +308,10 @@ module plr_loop
 
   always_ff @(posedge epoch_gclk or negedge clk_rst_n) begin
     if (!clk_rst_n) begin
+      job_integrator <= '0;
       next_epoch <= '0;
     end else begin
+      job_integrator <= job_valid ? captured_a[63:32] : job_carr_init;
       next_epoch <= job_epoch + 32'd1;
     end
   end
