@@ -5,16 +5,23 @@ import klayout.db as db
 
 in_path, out_path = sys.argv[1:3]
 
-# Layer, square, pitch and space to other metal, in um, with the fill on datatype 22. The kit's fill keeps 1.5 to 2 um from
-# the wires and leaves the densest routing under 25% in some 800 um windows, so these keep the least spacing
-# that the rules allow between fill and metal, 0.42 um.
-layers = [(8, 1.0, 1.42, 0.42), (30, 1.0, 1.42, 0.42)]
+# Metal1, Metal2 and Metal3, with the fill on datatype 22. The kit's fill keeps 1.5 to 2 um from the wires and
+# leaves the densest routing under 25% in some 800 um windows, so this fill goes as close as its rules allow.
+layers = [8, 10, 30]
 kept_out = [(25, 0)]
 
 chip = db.Layout()
 chip.read(in_path)
 top = chip.top_cell()
 dbu = chip.dbu
+
+# Fill rules
+# Width at least 1.0 um (MxFil.a1) and at most 5.0 um (MxFil.a2), 0.42 um to other fill (MxFil.b) and to
+# metal (MxFil.c), every edge on the 5 nm grid.
+width = round(1.0 / dbu)
+longest = round(5.0 / dbu)
+half_space = round(0.21 / dbu)
+grid = round(0.005 / dbu)
 
 def region(layer, datatype):
     index = chip.find_layer(layer, datatype)
@@ -33,26 +40,42 @@ area -= blocks
 for layer, datatype in kept_out:
     area -= region(layer, datatype)
 
-for layer, square, pitch, space in layers:
+# Fill boxes
+# The free area is taken at half the fill space from the metal and cut into boxes. Each box then shrinks by
+# that half on every side, so the fill keeps the whole space from the metal and from the other boxes, and a
+# box fills a narrow channel to its full width. The area is cut twice, first on vertical lines and then, for
+# what is left, on horizontal ones.
+tile_limit = longest + 2 * half_space
+reach = (width + 2 * half_space) // 2
+for layer in layers:
     metal = region(layer, 0) + region(layer, 2) + region(layer, 22) + region(layer, 23)
-    free = area - metal.sized(int(space / dbu))
-    # Only whole squares fit: shrink the free area by half a square before placing centres on the grid
-    centres = free.sized(-int(square / 2 / dbu))
+    free = area - metal.sized(half_space)
+    fill = db.Region()
+    for mode in (db.Polygon.TD_vtrapezoids, db.Polygon.TD_htrapezoids):
+        # Drop the parts too narrow for the least fill width
+        opened = (free - fill.sized(half_space)).sized(-reach).sized(reach)
+        for piece in opened.decompose_trapezoids_to_region(mode).each():
+            if not piece.is_box():
+                continue
+
+            # Equal tiles no larger than the widest fill
+            box = piece.bbox()
+            columns = -(-box.width() // tile_limit)
+            rows = -(-box.height() // tile_limit)
+            for column in range(columns):
+                for row in range(rows):
+                    left = box.left + box.width() * column // columns + half_space
+                    right = box.left + box.width() * (column + 1) // columns - half_space
+                    bottom = box.bottom + box.height() * row // rows + half_space
+                    top_edge = box.bottom + box.height() * (row + 1) // rows - half_space
+                    tile = db.Box(-(-left // grid) * grid, -(-bottom // grid) * grid,
+                                  right // grid * grid, top_edge // grid * grid)
+                    if tile.width() >= width and tile.height() >= width:
+                        fill.insert(tile)
+
     fill_cell = chip.create_cell(f"dense_fill_{layer}")
-    target = fill_cell.shapes(chip.layer(layer, 22))
-    step = int(pitch / dbu)
-    half = int(square / 2 / dbu)
-    count = 0
-    for polygon in centres.merged().each():
-        box = polygon.bbox()
-        x0 = (box.left // step + 1) * step
-        y0 = (box.bottom // step + 1) * step
-        for x in range(x0, box.right + 1, step):
-            for y in range(y0, box.top + 1, step):
-                if polygon.inside(db.Point(x, y)):
-                    target.insert(db.Box(x - half, y - half, x + half, y + half))
-                    count += 1
+    fill_cell.shapes(chip.layer(layer, 22)).insert(fill)
     top.insert(db.CellInstArray(fill_cell.cell_index(), db.Trans()))
-    print(f"{layer}/22: {count} squares of {square} um")
+    print(f"{layer}/22: {fill.count()} boxes, {fill.area() * dbu * dbu:.0f} um2")
 
 chip.write(out_path)
