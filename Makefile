@@ -11,7 +11,7 @@ FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 STAGES := floorplan macros scan pdn place cts route eco finish
 FLOW_COMMON := flow/common.tcl flow/settings.tcl $(FUNC_SDC)
-FLOW_CORNERS := flow/corners.tcl $(FLOW_COMMON)
+FLOW_CORNERS := flow/corners.tcl $(SHIFT_SDC) $(FLOW_COMMON)
 
 include tools/tools.mk
 
@@ -48,7 +48,7 @@ $(BUILD)/synth/$(TOP).v: $(BUILD)/hash/synth.sha256
 	$(call synthesize,$(BUILD)/synth)
 
 # Layout stages, each from the one before
-LAYOUT_ENV = BUILD=$(BUILD) NUM_THREADS=$(NUM_THREADS) SDC=$(FUNC_SDC) NETLIST=$(BUILD)/synth/$(TOP).v
+LAYOUT_ENV = BUILD=$(BUILD) NUM_THREADS=$(NUM_THREADS) SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) NETLIST=$(BUILD)/synth/$(TOP).v
 
 $(BUILD)/floorplan/floorplan.odb: $(BUILD)/synth/$(TOP).v $(BUILD)/hash/floorplan.sha256
 $(BUILD)/macros/macros.odb: $(BUILD)/floorplan/floorplan.odb $(BUILD)/hash/macros.sha256
@@ -109,7 +109,7 @@ $(BUILD)/equivalence/pass: $(BUILD)/place/place.odb $(BUILD)/hash/equivalence.sh
 SIGNOFF_JOBS ?= 8
 
 signoff-design: $(BONDPAD_VIEWS)
-	signoff run signoff/$(TOP).toml -D build=$(BUILD) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/design
+	signoff run signoff/$(TOP).toml -D build=$(BUILD) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/design
 
 signoff-early: $(BUILD)/place/place.odb $(BONDPAD_VIEWS)
 	signoff run signoff/$(TOP).toml -D build=$(BUILD) --early $(BUILD)/place/placed.def --out $(SIGNOFF_OUT)/early

@@ -21,10 +21,11 @@ proc design_macros {} {
 }
 
 # Constraints that name nothing stop the flow
-proc read_constraints {} {
-    with_output_to_variable text { read_sdc $::env(SDC) }
+proc read_constraints {{file ""} args} {
+    if {$file eq ""} { set file $::env(SDC) }
+    with_output_to_variable text { read_sdc {*}$args $file }
     puts -nonewline $text
-    if {[regexp {not found|does nothing} $text]} { error "constraints: $::env(SDC) names objects that the design lacks" }
+    if {[regexp {not found|does nothing} $text]} { error "constraints: $file names objects that the design lacks" }
 }
 
 # A stage starts from the previous stage's database
@@ -33,6 +34,8 @@ proc open_stage {stage} {
     read_libraries [design_macros]
     read_constraints
     source $::platform/setRC.tcl
+    # Estimates follow the kit's extraction rules, not the platform's wire values alone.
+    set_extraction_rules_file $::platform/IHP_rcx_patterns.rules
 }
 
 proc save_stage {stage} {

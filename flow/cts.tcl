@@ -86,11 +86,13 @@ foreach inst [list $driver $root $lanes {*}[lmap entry $sram_pins { lindex $entr
 # The tree builder starts at the clock ports and stops at the scripted nets, which are dont_touch, so it builds the
 # core tree below clk_core and the sample and SPI trees behind their test-mode clock muxes, and balances the
 # gated branches against the free ones. Liberty's fanout limit of 8 holds on clock nets too.
-# The slew aim is at the slow corner, and 0.18 ns there keeps register clock pins under 150 ps at typical.
+# The slew aim is at the slow corner. Built to 0.18 ns there, the routed leaves reached 0.33 ns on registers
+# whose leaf wire left a macro channel, so the aim is 0.15 ns and a leaf cluster spans at most 60 um.
 set_dont_touch [get_nets [[[$driver findITerm A] getNet] getName]]
 foreach entry $sram_pins { set_dont_touch [get_nets [[output_net [lindex $entry 2]] getName]] }
-clock_tree_synthesis -sink_clustering_size 8 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-    -root_buf sg13g2_buf_16 -max_skew 0.3 -max_slew 0.18 -apply_ndr none
+clock_tree_synthesis -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+    -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+    -root_buf sg13g2_buf_16 -max_skew 0.3 -max_slew 0.15 -apply_ndr none
 report_cts -out_file $build/cts/cts.rpt
 
 # Port budgets follow the tree
@@ -179,7 +181,8 @@ report_corners $build/cts/before_repair.rpt
 
 # Timing repair on the tree
 # Hold into the SRAMs needs margin beyond the flow's estimate, so every end aims at 0.1 ns.
-repair_timing -setup
+# Setup keeps 0.15 ns in hand, since sign-off times the slow corner on 1.12 times the extracted RC.
+repair_timing -setup -setup_margin 0.15
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 check_placement -verbose -report_file_name $build/cts/check_placement.rpt

@@ -48,7 +48,7 @@ foreach {name pattern x_rule y_rule orientation halo} $macros {
         above { set y [snap [expr {$place($first,y) + $place($first,height) + $second}] $row_height up] }
         default { error "macros: unknown y rule $y_rule" }
     }
-    array set place [list $name,x $x $name,y $y $name,width $width $name,height $height]
+    array set place [list $name,x $x $name,y $y $name,width $width $name,height $height $name,inst $inst $name,halo $halo]
 
     place_macro -macro_name [$inst getName] -location [list [expr {$core_x + $x}] [expr {$core_y + $y}]] \
         -orientation $orientation -exact
@@ -63,6 +63,21 @@ foreach {name pattern x_rule y_rule orientation halo} $macros {
     set x1 [expr {min([$box xMax] + [dbu $east], [$core xMax])}]
     set y1 [expr {min([$box yMax] + [dbu $north], [$core yMax])}]
     odb::dbBlockage_create $block $x0 $y0 $x1 $y1
+}
+
+# Channels kept for the repair of their macros' pins
+# Global placement leaves soft blockages free, and only buffers from repair go in.
+foreach {upper lower} $soft_channels {
+    set top [$place($upper,inst) getBBox]
+    set bottom [$place($lower,inst) getBBox]
+    set x0 [expr {max([$top xMin], [$bottom xMin])}]
+    set x1 [expr {min([$top xMax], [$bottom xMax])}]
+    set y0 [expr {[$bottom yMax] + [dbu [lindex $place($lower,halo) 3]]}]
+    set y1 [expr {[$top yMin] - [dbu [lindex $place($upper,halo) 1]]}]
+    if {$x1 <= $x0 || $y1 <= $y0} { error "macros: no channel between $upper and $lower" }
+    set channel [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+    $channel setSoft
+    puts [format "macros: soft blockage between %s and %s, %.1f um tall" $upper $lower [microns [expr {$y1 - $y0}]]]
 }
 
 # Rows end 10 um from the macros, and the halos' blockages keep cells further off

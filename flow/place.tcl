@@ -8,8 +8,9 @@ file mkdir $build/place
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# The flow times scan_en, so that repair builds its buffer tree. Sign-off holds it in each mode.
+# The flow frees scan_en, so that repair builds its buffer tree, and leaves its hold untimed as sign-off does.
 unset_case_analysis [get_ports scan_en]
+set_false_path -hold -from [get_ports scan_en]
 
 # First placement, for the scan stitch
 # Synthesis buffers were chosen without places, so repair builds them anew.

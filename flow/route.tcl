@@ -16,9 +16,11 @@ estimate_parasitics -global_routing
 report_corners $build/route/global_route.rpt
 
 # Repair on global routes
+# Limits keep 30% in hand and setup 0.2 ns, since sign-off times the slow corner on 1.12 times the extracted
+# RC, and nets reroute longer in detailed routing. Each later change to this crowded route costs a long repair.
 global_route -start_incremental
-repair_design
-repair_timing -setup
+repair_design -slew_margin 30 -cap_margin 30
+repair_timing -setup -setup_margin 0.2
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/route/congestion_repaired.rpt -allow_congestion

@@ -64,6 +64,10 @@ set macros {
     accum_2     *u_accum_mgr.u_sram2.*  {over_gap accum_0 accum_1} {above accum_1 160} R0 {40 10 40 40}
 }
 
+# Loop state B holds one bit, so the channel over the FIFO needs room only for the repair of B's pins. Left open,
+# it took 219 lane cells, whose wires then ran out through its west end, 3.9 mm for 0.27 mm apart.
+set soft_channels {loop_b meas_fifo}
+
 # Scan
 set scan_chains 4
 set scan_flops {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2 sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
