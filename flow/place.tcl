@@ -12,15 +12,17 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 unset_case_analysis [get_ports scan_en]
 set_false_path -hold -from [get_ports scan_en]
 
-# First placement, for the scan stitch
+# First placement, then the timing-driven one
 # Synthesis buffers were chosen without places, so repair builds them anew.
 remove_buffers
 global_placement -density $place_density
+global_placement -timing_driven -skip_initial_place -density $place_density
+
+# Scan stitch on the final places
+# Stitched after the first placement, the chains' neighbours drifted apart in the timing-driven one, and scan
+# hops of up to 1.2 mm loaded functional outputs (693 fF on a lane register, -0.52 ns at sign-off).
 stitch_scan_chains $build/place/scan_chains.rpt
 global_connect
-
-# Final placement
-global_placement -timing_driven -skip_initial_place -density $place_density
 estimate_parasitics -placement
 repair_design
 repair_timing -setup

@@ -119,7 +119,7 @@ proc stitch_scan_chains {report} {
         dict lappend trees $tree([lindex $segment 0]) [list {*}[serpentine [lindex $segment 0] $strip] $segment]
     }
     foreach key [dict keys $trees] {
-        dict set trees $key [lmap entry [lsort -integer -index 1 [lsort -integer -index 0 [dict get $trees $key]]] { lindex $entry 2 }]
+        dict set trees $key [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 [dict get $trees $key]]] { lindex $entry 2 }]
     }
     if {![dict exists $trees $core_root]} { error "scan: no flop on the core clock tree ($core_root)" }
     set core_segments [dict get $trees $core_root]
