@@ -75,6 +75,7 @@
       "+test=fifo",
       "+test=core_reset",
       "+test=settings",
+      "+test=restart",
       "+test=resets +seed=1",
       "+test=resets +seed=2"
     ]

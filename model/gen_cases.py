@@ -367,6 +367,25 @@ def reset_case():
     return case
 
 
+def restart():
+    """Channel 1 restarted at the epoch end at which channel 5, in the same lane position
+    of the next lane, finishes an epoch. The loop processor is idle for channel 5, so the
+    latency counter, cleared during epoch 1, must hold its update."""
+    case = Case("restart", 71)
+    case.setup(enable=0x0022, ungated=0x0022, loop_gain=TRACK_GAIN)
+    seeds = distinct_seeds(case.rng, 2)
+    txs = transmitters_for(case, 2, m.Transmitter.CONTINUOUS, 3, seeds)
+    case.stream(noise_seed=0x7171, noise_bits=4, transmitters=txs)
+    case.channel(1, txs[0].carr_freq, CODE_FREQ, txs[0].code_seed, 0)
+    case.channel(5, txs[1].carr_freq, CODE_FREQ, txs[1].code_seed, 0)
+    # taken at the start of epoch 1, in effect from epoch 2
+    case.event(300, m.CH_START, 1 << 1)
+    case.event(1 * 8 * 1024 + 300, m.PERF_SAMPLES, 0)
+    case.params[0] = 2 * 8 * 1024 + 300   # PERF_LOOP_LAT read point
+    case.run([2 * 8 * 1024 + 1024], latency=lambda c, e: 14 * (c + 1))
+    return case
+
+
 BUILDERS = {
     "workload": workload,
     "hop1": lambda: hopping("hop1", 1),
@@ -376,6 +395,7 @@ BUILDERS = {
     "core_reset": core_reset,
     "settings": settings,
     "reset": reset_case,
+    "restart": restart,
 }
 
 
