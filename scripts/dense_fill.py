@@ -5,9 +5,10 @@ import klayout.db as db
 
 in_path, out_path = sys.argv[1:3]
 
-# Metal1, Metal2 and Metal3, with the fill on datatype 22. The kit's fill keeps 1.5 to 2 um from the wires and
-# leaves the densest routing under 25% in some 800 um windows, so this fill goes as close as its rules allow.
-layers = [8, 10, 30]
+# Metal1 to Metal5, with the fill on datatype 22. The kit's fill keeps 1.5 to 2 um from the wires and leaves
+# Metal3 under 25% over the densest routing, and Metal4 and Metal5 under it over the lanes once the scan wiring
+# shrank, in some 800 um windows, so this fill goes as close as its rules allow.
+layers = [8, 10, 30, 50, 67]
 kept_out = [(25, 0)]
 
 chip = db.Layout()
