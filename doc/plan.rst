@@ -61,6 +61,11 @@ There are two modes. In ``func`` both ``test_mode`` and ``scan_en`` are 0. In
 ``test_mode`` also bypasses the reset synchronizers, masks every reset except
 ``rst_n`` and holds ``agc_gain``, ``epoch``, ``spi_miso`` and ``irq`` at their
 reset values. Every chain starts and ends on registers of the core clock tree.
+The four chains are stitched on the final placement, row by row in 40 um
+strips that alternate direction, so a hop is about 16 um (median) and scan
+wiring takes about 0.26 m. A lockup latch sits wherever a chain passes from
+one clock tree to another, and the sample and SPI registers ride in the
+middle of chains.
 
 Crossings
 ~~~~~~~~~
@@ -457,9 +462,11 @@ only 2 x 140 + 2 x 180 + 16 x 80 = 1,920 um, so the core sets the die and the
 pads are spread at a pitch of about (2,298 - 640) / 16 = 104 um. The outline
 is fixed at RTL freeze from the measured netlist.
 
-With the measured 1.215 mm2 of cells the floorplan script gives a core of
-1,784.16 um and a die of 2,509.92 um (52.6% at the floorplan, 57.0% after
-placement, commit 6e9a16e). That is the outline until RTL freeze.
+The RTL is frozen at commit 890daa2. Its scan-inserted netlist has 1.228 mm2
+of cells (51,412 at synthesis), and the floorplan script gives a core of
+1,784.16 um and a die of 2,509.92 um, at 53.0% utilization. This is the frozen
+outline. Any later RTL change needs a reason from a report, a review or a
+failing test, and is recorded with it.
 
 Pad ring
 ~~~~~~~~
@@ -577,6 +584,13 @@ blocked in halos. The A and B channel keeps 30 um of rows (80 um less A's
 10 um and B's 40 um halo), about 23,500 um2, where A's 137 registers and their
 hold delay cells need about 12,000 um2. What does not fit goes west into the
 north gap.
+
+The channel between loop state B and the FIFO carries only B's pins, and B
+holds one bit. Left open, it took 219 lane cells on the frozen netlist's
+first route, and their wires had to leave through its west end: one lane
+register's output ran 3.9 mm to loads 0.27 mm away and set the worst lane
+path (-0.47 ns). The channel is therefore a soft blockage, which global
+placement leaves empty and repair buffers may still use.
 
 The SRAMs' slow-corner hold times reach 1.08 ns on data and 0.85 ns on
 address. With a register clock-to-output of 0.39 ns, 50 ps of hold uncertainty

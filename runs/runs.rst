@@ -110,3 +110,39 @@ Utilization is cell area over core area.
      - 0 (sign-off DRC 1)
      - 58.9%
      - ``signoff_second.rst``
+   * - frozen RTL, loop registers, first route
+     - detailed route
+     - -0.627
+     - -31.3
+     - 0.092
+     - 6,793
+     - 0
+     -
+     - ``route_frozen.rst``
+   * - registered integrator, soft channel, routed repair
+     - detailed route
+     - 0.425
+     - 0
+     - 0.078
+     - 7,452
+     - 0
+     -
+     - ``route_frozen.rst``
+   * - rebuilt tree at 0.15 ns, partial sign-off
+     - GDS, sign-off (stopped in DRC)
+     - -0.521
+     - -4.378
+     - -0.023
+     - 6,863
+     - 0
+     -
+     - ``route_frozen.rst``
+   * - scan chains row by row, third whole sign-off
+     - GDS, sign-off
+     - 0.997
+     - 0
+     - 0.055
+     - 9
+     - 0 (sign-off DRC 0)
+     - 57.2%
+     - ``signoff_third.rst``
