@@ -10,10 +10,11 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 STAGES := floorplan macros scan pdn place cts route eco finish
-FLOW_COMMON := flow/common.tcl flow/settings.tcl $(FUNC_SDC)
-FLOW_CORNERS := flow/corners.tcl $(SHIFT_SDC) $(FLOW_COMMON)
 
 include tools/tools.mk
+
+FLOW_COMMON := flow/common.tcl flow/settings.tcl $(LAYOUT_HOOKS) $(FUNC_SDC)
+FLOW_CORNERS := flow/corners.tcl $(SHIFT_SDC) $(FLOW_COMMON)
 
 .PHONY: all ci synth layout $(STAGES) gds equivalence signoff-design signoff-early signoff-quick check-floorplan check-floorplan-faults picture routed-picture signoff clean FORCE
 .DELETE_ON_ERROR:

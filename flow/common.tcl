@@ -2,6 +2,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 set build $::env(BUILD)
 set_thread_count $::env(NUM_THREADS)
+source $::env(LAYOUT_HOOKS)
 
 # Slow-corner Liberty of cells, pads and the SRAM kinds in the design
 proc read_libraries {macros} {
@@ -35,7 +36,7 @@ proc open_stage {stage} {
     read_constraints
     source $::platform/setRC.tcl
     # Estimates follow the kit's extraction rules, not the platform's wire values alone.
-    set_extraction_rules_file $::platform/IHP_rcx_patterns.rules
+    use_extraction_rules $::platform/IHP_rcx_patterns.rules
 }
 
 proc save_stage {stage} {

@@ -51,7 +51,7 @@ proc open_corner_stage {stage} {
     read_corner_libraries [design_macros]
     read_flow_constraints
     source $::platform/setRC.tcl
-    set_extraction_rules_file $::platform/IHP_rcx_patterns.rules
+    use_extraction_rules $::platform/IHP_rcx_patterns.rules
     set_routing_layers -signal $::signal_layers -clock $::clock_layers
     set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 }

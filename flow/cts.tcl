@@ -75,7 +75,7 @@ detailed_placement
 create_ndr -name clock_trunk -width *2 -spacing *2
 foreach net [list $trunk $root_net] {
     assign_ndr -ndr clock_trunk -net [$net getName]
-    set_net_routing -layers Metal5-TopMetal1 [get_nets [$net getName]]
+    route_net_on_layers [get_nets [$net getName]] Metal5-TopMetal1
     set_dont_touch [get_nets [$net getName]]
 }
 foreach inst [list $driver $root $lanes {*}[lmap entry $sram_pins { lindex $entry 2 }]] {
@@ -90,9 +90,9 @@ foreach inst [list $driver $root $lanes {*}[lmap entry $sram_pins { lindex $entr
 # whose leaf wire left a macro channel, so the aim is 0.15 ns and a leaf cluster spans at most 60 um.
 set_dont_touch [get_nets [[[$driver findITerm A] getNet] getName]]
 foreach entry $sram_pins { set_dont_touch [get_nets [[output_net [lindex $entry 2]] getName]] }
-clock_tree_synthesis -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+build_clock_tree 0.3 0.15 -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
     -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-    -root_buf sg13g2_buf_16 -max_skew 0.3 -max_slew 0.15 -apply_ndr none
+    -root_buf sg13g2_buf_16 -apply_ndr none
 report_cts -out_file $build/cts/cts.rpt
 
 # Port budgets follow the tree

@@ -5,7 +5,7 @@ file mkdir $build/eco
 set_max_fanout 8 [current_design]
 set rules $platform/IHP_rcx_patterns.rules
 
-extract_parasitics -for_timing -ext_model_file $rules
+extract_for_timing $rules
 report_corners $build/eco/before.rpt
 report_checks -path_delay min -group_path_count 20 -format end -digits 3 >> $build/eco/before.rpt
 report_checks -path_delay max -group_path_count 20 -format end -digits 3 >> $build/eco/before.rpt
@@ -14,19 +14,18 @@ report_checks -path_delay max -group_path_count 20 -format end -digits 3 >> $bui
 # The router's own loop routes each round and takes back the cells whose wires leave violations. Its repair of
 # limits stops with an internal error on this database, and a round of limits repair of our own (seven nets
 # changed) left the crowded route with 213 violations after 10 passes, so limits are left to the route stage.
-repair_routed_timing -setup_margin 0.1 -hold_margin 0.05 -skip_design -extract_args [list -ext_model_file $rules] \
-    -route_args {-droute_time_limit 2400}
+repair_routed_setup_hold 0.1 0.05 $rules 2400
 
 # Antennas of the rerouted nets
 if {[check_antennas]} {
     repair_antennas sg13g2_antennanp -ratio_margin 30
-    detailed_route -droute_time_limit 900 -verbose 1
+    detailed_route_bounded 900 -verbose 1
 }
 check_antennas -report_file $build/eco/antenna.rpt
-detailed_route -check_only -output_drc $build/eco/drc.rpt
+report_route_violations $build/eco/drc.rpt
 save_stage eco
 
-extract_parasitics -for_timing -ext_model_file $rules
+extract_for_timing $rules
 report_corners $build/eco/after.rpt
 report_checks -path_delay min -group_path_count 20 -format end -digits 3 >> $build/eco/after.rpt
 report_checks -path_delay max -group_path_count 20 -format end -digits 3 >> $build/eco/after.rpt

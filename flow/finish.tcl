@@ -27,7 +27,7 @@ save_stage finish
 
 # Timing on extracted wires
 # Extraction refuses a layout with shorts, and the timing report then says so instead of stopping the stage.
-if {[catch {extract_parasitics -for_timing -ext_model_file $platform/IHP_rcx_patterns.rules} message]} {
+if {[catch {extract_for_timing $platform/IHP_rcx_patterns.rules} message]} {
     set out [open $build/finish/timing.rpt w]
     puts $out "no extraction: $message"
     close $out

@@ -32,8 +32,8 @@ repair_antennas sg13g2_antennanp -ratio_margin 30
 check_antennas -report_file $build/route/antenna_global.rpt
 
 # Detailed route
-detailed_route -output_drc $build/route/drc.rpt -droute_time_limit 4500 -verbose 1
+detailed_route_bounded 4500 -output_drc $build/route/drc.rpt -verbose 1
 check_antennas -report_file $build/route/antenna.rpt
-detailed_route -check_only -output_drc $build/route/drc_final.rpt
+report_route_violations $build/route/drc_final.rpt
 
 save_stage route

@@ -16,11 +16,8 @@ so it balances the gated branches against the free ones.
 
 The first try handed the tree builder the list of clock nets
 (``-clk_nets``). Every gated net then got a tree of its own and the gated
-registers came about 1.8 ns after the free ones:
-
-::
-
-  [WARNING CTS-0928] By the timer the registers of clk lie 2948.7 ps apart, over all ways and edges
+registers came about 1.8 ns after the free ones. The tree builder put the
+registers of ``clk`` 2,948.7 ps apart by the timer.
 
 Without the list the tree builder balances through the 100 clock gates. At
 the slow corner, midway between early and late arrival, the 13,347 registers

@@ -3,16 +3,12 @@ First global routes
 
 The first global route of the clock-tree database (adjustments 0.65 on
 Metal2, 0.5 on Metal3, 0.15 above, signals on Metal2 to Metal5) ended far
-over capacity, and detailed routing on it gave up after its first pass:
-
-::
-
-  Metal2          247754        339684          137.11%             0 / 18 / 226058
-  Metal4          715765        559199           78.13%             0 / 20 / 258244
-  [INFO GRT-9038] Overflow: 511613 tracks on 107302 gcell edges, 62629 edges short of tracks.
-  [WARNING GRT-1285] 5766 nets must cross the edge of the area from (0.0, 0.0) to (2509.9, 1173.6) um,
-  but at these settings the router counts 927 tracks across it
-  [WARNING DRT-9976] 1 start(s) in a row left 9120491 violations or more, and the router rests.
+over capacity, and detailed routing on it gave up after its first pass.
+Global routing left 511,613 tracks of overflow on 107,302 gcell edges, with
+Metal2 at 137% of its capacity. The router counted 927 tracks across the
+lower part of the core (y up to 1,174 um) for the 5,766 nets that had to
+cross it, and its first detailed pass left 9,120,491 violations. The
+router's lines are kept with the tool notes (``tools/logs.rst``).
 
 Cause
 -----
@@ -95,15 +91,10 @@ since routability-driven placement gave no shorter wire once the walls were
 gone and lost 0.66 ns after the tree.
 
 Detailed routing on the 58,000-track route (0.15 / 0.15 / 0) still gave up
-after its first pass, and named the cause:
-
-::
-
-  [WARNING DRT-9910] 938648 violations are left after 0 rounds; this layout does not close.
-  [INFO DRT-9984] Why: 69734 nets met in far more places than rounds can part. Cure: fewer wires over
-  blocks (most over u_core.u_meas_fifo.u_sram.u_macro): move or turn them so that buses go round, widen
-  the channels, or thin out the supply straps that cross them.
-    8499 at ( 1881.58 1250.36 ) - ( 1901.19 1287.28 ): more nets than tracks
+after its first pass with 938,648 violations, and named the cause: 69,734
+nets met in more places than its rounds could part, most of them over the
+measurement FIFO's SRAM (``u_core.u_meas_fifo.u_sram.u_macro``), where 8,499
+crossed one 20 by 37 um window near (1,882, 1,250) um.
 
 The measurement FIFO stood at 0.44 of the core height, across the band
 (y 1,000 to 1,500 um) that carries all traffic between the northern units

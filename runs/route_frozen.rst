@@ -84,11 +84,11 @@ detailed route had no violations. One core pin was over its limit
 Trials that were dropped
 ------------------------
 
-- ``set_signoff_aim`` at its defaults: the clock tree stage read -3.631 ns
+- The router's sign-off aim at its defaults: the clock tree stage read -3.631 ns
   of setup before repair, against -0.346 ns for the same stage without it,
   and its setup repair resized 13,667 cells.
 - The router's routed repair with its own limits step stops with an internal
-  error (LPN-0009, an index out of bounds) on both routes. Without that step
+  error (an index out of bounds) on both routes. Without that step
   it took the first route from -0.638 to +0.295 ns in three rounds, taking
   back 15 cells whose wires left violations, and the route stayed clean. The
   ECO stage now uses it so.

@@ -109,8 +109,8 @@ Routed ECO
 
 ``flow/eco.tcl`` extracts the routed database, repairs limits (10% in hand),
 setup and hold inside an incremental global route, and routes again from the
-wires left. The router's own repair loop (``repair_routed_timing``) stopped
-with an internal error on this database (LPN-0009, an index out of bounds),
+wires left. The router's own repair loop stopped
+with an internal error on this database (an index out of bounds),
 so the round is written out. On the flow's extraction it took setup from
 -0.910 to -0.891 ns and hold from 0.138 to 0.306 ns at the slow corner (fast
 hold 0.076 to 0.110 ns), and detailed routing closed with no violation. Also
@@ -119,6 +119,7 @@ did not close (479 violations), so that was dropped. The setup misses need
 more than cell changes: the registers of ``u_regs`` that feed the loop
 filter sit about 1 mm from it.
 
-Extraction in the flow needs ``extract_parasitics -for_timing``. Without it
+Extraction in the flow must hand its result to the timer (the
+``extract_for_timing`` hook). Without it
 the timer kept placement estimates, which is why the first ECO reports showed
 hold misses of 1.2 ns into the SRAMs that sign-off did not see.
