@@ -128,17 +128,30 @@ check-floorplan-faults: $(BUILD)/place/place.odb
 	    echo "check_floorplan fails with $$fault: $$(grep -m1 FAIL $(BUILD)/place/fault_$$fault.txt)"; \
 	done
 
-routed-picture: runs/routed.png
-runs/routed.png: $(BUILD)/finish/finish.odb scripts/routed_picture.tcl
-	QT_QPA_PLATFORM=offscreen DEF=$(FINAL).def IMAGE=$@ openroad -no_init -exit scripts/routed_picture.tcl > $(BUILD)/final/picture.log 2>&1
+# The routed chip with the supply grid left out, and the core clock tree, with the whole sign-off's parasitics
+routed-picture: runs/chip.png
+runs/chip.png runs/clock_tree.png &: $(BUILD)/finish/finish.odb scripts/chip_pictures.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(FINAL).def SDC=$(FUNC_SDC) SPEF=$(ROUTED_SPEF) OUT=runs \
+	    openroad -no_init -threads $(NUM_THREADS) -exit scripts/chip_pictures.tcl > $(BUILD)/final/picture.log 2>&1
 
 picture: runs/placed.png
 runs/placed.png: $(BUILD)/place/place.odb scripts/placed_picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/place/placed.def IMAGE=$@ openroad -no_init -exit scripts/placed_picture.tcl > $(BUILD)/place/picture.log 2>&1
 
-# Whole sign-off, outside CI, in both modes at every corner; one run at a time
-signoff: $(FINAL).gds $(BONDPAD_VIEWS)
-	signoff run signoff/$(TOP).toml -D build=$(BUILD) --record --out $(SIGNOFF_OUT)/full
+# Whole sign-off: the command in both modes at every corner, then the project's own checks on its results.
+# Every check runs. The target fails unless the verdict is SIGNOFF PASS and each own check passes.
+OWN_CHECKS := check-floorplan scan-shift four-state clock-tree supply-current
+signoff: $(FINAL).gds $(BONDPAD_VIEWS) $(BUILD)/place/place.odb $(BUILD)/synth/$(TOP).v
+	@mkdir -p $(SIGNOFF_OUT)
+	@rm -f $(SIGNOFF_OUT)/summary.txt
+	signoff run signoff/$(TOP).toml -D build=$(BUILD) --record --out $(SIGNOFF_OUT)/full 2>&1 | tee $(SIGNOFF_OUT)/full.txt
+	@echo "signoff: $$(tail -n 1 $(SIGNOFF_OUT)/full.txt)" >> $(SIGNOFF_OUT)/summary.txt
+	@for check in $(OWN_CHECKS); do \
+	    if $(MAKE) --no-print-directory $$check > $(SIGNOFF_OUT)/$$check.txt 2>&1; then result=PASS; else result=FAIL; fi; \
+	    echo "$$check: $$result" >> $(SIGNOFF_OUT)/summary.txt; \
+	done
+	@cat $(SIGNOFF_OUT)/summary.txt
+	@test -s $(SIGNOFF_OUT)/summary.txt && ! grep -v -e "^signoff: SIGNOFF PASS$$" -e ": PASS$$" $(SIGNOFF_OUT)/summary.txt > /dev/null
 
 # Timing and limits alone, between layouts
 signoff-quick: $(FINAL).gds $(BONDPAD_VIEWS)
