@@ -24,7 +24,10 @@ all: signoff-design check-floorplan check-floorplan-faults signoff-early equival
 ci: signoff-design check-floorplan check-floorplan-faults signoff-early equivalence scan-shift four-state checks-faults
 
 # Content hashes: each file is rewritten only when what its stage reads has changed
-HASH_synth := $(RTL) design.json tools/synth.tcl tools/tools.mk $(FUNC_SDC)
+# Synthesis takes only the file list from design.json, so the testbench's entries stay out of its hash.
+DESIGN_FOR_SYNTH := $(shell python3 -c 'import json; d = json.load(open("design.json")); d.pop("bench", None); print(json.dumps(d, sort_keys=True))' | sha256sum)
+HASH_synth := $(RTL) tools/synth.tcl tools/tools.mk $(FUNC_SDC)
+HASH_TEXT_synth := design.json $(DESIGN_FOR_SYNTH)
 HASH_floorplan := flow/floorplan.tcl $(FLOW_COMMON)
 HASH_macros := flow/macros.tcl $(FLOW_COMMON)
 HASH_scan := flow/scan.tcl $(FLOW_COMMON)
@@ -39,7 +42,7 @@ HASH_equivalence := $(EQUIV_FILES) $(RTL)
 
 $(BUILD)/hash/%.sha256: FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(HASH_$*); echo '$(TOOL_VERSIONS)'; } > $@.new
+	@{ sha256sum $(HASH_$*); echo '$(TOOL_VERSIONS)'; echo '$(HASH_TEXT_$*)'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Synthesis
