@@ -2,6 +2,7 @@
 """Current density in every supply wire and via against the technology LEF's DC limit."""
 import argparse
 import csv
+import json
 import math
 import os
 import re
@@ -133,8 +134,8 @@ def read_def(path, nets, cut_layers):
     return wires, placed
 
 
-def read_instances(path, lefs):
-    """Outlines in um of the placed instances, from the DEF and the cells' LEF sizes."""
+def read_instances(path, lefs, masters=None):
+    """Outlines in um of the placed instances (of masters matching a pattern, if given), from the DEF and the cells' LEF sizes."""
     sizes = {}
     for lef in lefs:
         for name, width, height in re.findall(r"^\s*MACRO\s+(\S+).*?^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", Path(lef).read_text(), re.M | re.S):
@@ -144,6 +145,8 @@ def read_instances(path, lefs):
     section = re.search(r"^COMPONENTS\s+\d+\s*;(.*?)^END COMPONENTS", text, re.M | re.S)
     boxes = []
     for master, x, y, orientation in re.findall(r"-\s+\S+\s+(\S+).*?\+\s*(?:PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)", section.group(1) if section else ""):
+        if masters and not re.fullmatch(masters, master):
+            continue
         if master not in sizes:
             fail(f"no LEF size for {master}")
         width, height = sizes[master]
@@ -196,6 +199,8 @@ def main():
                         + sorted(Path(os.path.expandvars("$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef")).glob("*.lef")))
     parser.add_argument("--scale", type=float, default=1.25, help="load over the solved workload")
     parser.add_argument("--share", type=float, default=0.6, help="allowed share of the LEF limit")
+    parser.add_argument("--report", help="JSON file for every layer's worst segment and the worst wires and vias of each net")
+    parser.add_argument("--worst", type=int, default=5, help="wires and vias listed in the report for each net")
     options = parser.parse_args()
 
     for path in [options.layout, options.lef] + [f"{options.ir}/{net}.{kind}.csv" for net in options.nets for kind in ("current", "voltage")]:
@@ -209,6 +214,7 @@ def main():
     instances = index(read_instances(options.layout, options.cell_lefs))
 
     faults = []
+    report = {}
     for net in options.nets:
         grids = {key[1]: index(boxes) for key, boxes in wires.items() if key[0] == net}
         via_grids = {key[1]: index(boxes) for key, boxes in placed.items() if key[0] == net}
@@ -241,8 +247,9 @@ def main():
                             unmatched += 1
                         continue
                     along_x = abs(node1[0] - node0[0]) >= abs(node1[1] - node0[1])
-                    width = max((box[3] - box[1]) if along_x else (box[2] - box[0]) for box in boxes)
-                    segments.append((layer0, abs(amperes), width, node0, None))
+                    widest = max(boxes, key=lambda box: (box[3] - box[1]) if along_x else (box[2] - box[0]))
+                    width = (widest[3] - widest[1]) if along_x else (widest[2] - widest[0])
+                    segments.append((layer0, abs(amperes), width, node0, None, tuple(widest)))
                 else:
                     low, high = sorted((order.index(layer0), order.index(layer1)))
                     if high - low != 2:
@@ -257,11 +264,13 @@ def main():
                             unmatched += 1
                         continue
                     found[0][5] += 1
-                    segments.append((cut, abs(amperes), None, node0, found[0]))
+                    segments.append((cut, abs(amperes), None, node0, found[0], tuple(found[0][:4])))
 
         # Share of the limit at the scaled load; a via split by the solver shares its cuts evenly
         worst = {}
-        for layer, amperes, width, node, via in segments:
+        counts = defaultdict(int)
+        shapes = {}
+        for layer, amperes, width, node, via, shape in segments:
             if layer not in limits:
                 fail(f"no DCCURRENTDENSITY for {layer} in {options.lef}")
             milliamperes = 1e3 * amperes * options.scale
@@ -271,8 +280,11 @@ def main():
                 cuts = via[4] / via[5]
                 allowed, size = limits[layer] * cuts, f"{cuts:.1f} cuts"
             share = milliamperes / allowed if allowed > 0 else math.inf
+            counts[layer] += 1
             if layer not in worst or share > worst[layer][0]:
                 worst[layer] = (share, milliamperes, size, node)
+            if (layer, shape) not in shapes or share > shapes[(layer, shape)][0]:
+                shapes[(layer, shape)] = (share, milliamperes, size, node)
         print(f"supply current: {net}, {len(segments)} segments at {options.scale} times the solved load, "
               f"{inside} inside cells, SRAMs and pads left out, {unmatched} on no wiring")
         for layer in [name for name in order if name in worst]:
@@ -284,6 +296,25 @@ def main():
             faults.append(f"{net} has no segment on the layout's wiring")
         if unmatched:
             faults.append(f"{net} has {unmatched} segments that match no wire or via of the layout")
+
+        # Report entries, one for each wire shape or via placement
+        def entry(layer, values):
+            share, milliamperes, size, node = values
+            return {"layer": layer, "kind": "via" if layer in cut_layers else "wire", "percent": 100 * share,
+                    "milliamperes": milliamperes, "size": size, "x": node[0], "y": node[1]}
+        ranked = sorted(shapes.items(), key=lambda item: -item[1][0])
+        report[net] = {
+            "segments": len(segments), "inside": inside, "unmatched": unmatched,
+            "layers": [dict(entry(layer, worst[layer]), segments=counts[layer]) for layer in order if layer in worst],
+            "wires": [entry(key[0], values) for key, values in ranked if key[0] not in cut_layers][:options.worst],
+            "vias": [entry(key[0], values) for key, values in ranked if key[0] in cut_layers][:options.worst]}
+
+    # The report is written before the verdict, so that a failing run still leaves its figures
+    if options.report:
+        Path(options.report).write_text(json.dumps({
+            "layout": str(options.layout), "ir": str(options.ir), "lef": str(options.lef),
+            "scale": options.scale, "share": options.share, "limits": limits,
+            "nets": report, "faults": faults}, indent=1) + "\n")
     if faults:
         fail("; ".join(faults))
     print(f"SUPPLY CURRENT PASS: every supply wire and via under {100 * options.share:.0f}% of the LEF limit at {options.scale} times the load")
