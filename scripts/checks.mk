@@ -1,4 +1,4 @@
-# The project's own checks: scan shift, four-state reset, clock tree, supply current
+# The project's own checks: scan shift, four-state reset, clock tree, supply current, and the IR and EM record
 include tools/checks_tools.mk
 
 CHECKS_OUT = $(BUILD)/checks
@@ -8,8 +8,10 @@ ROUTED_DEF ?= $(BUILD)/final/$(TOP).def
 ROUTED_SPEF ?= $(wildcard $(SIGNOFF_OUT)/full/parasitics/slow_1p08V_125C.spef)
 IR_OUT ?= $(SIGNOFF_OUT)/full/ir
 SUPPLY_CASES = tests/cases/supply_current
+IR_EM_CASE = tests/cases/ir_em
+IR_EM_COMMIT ?= HEAD
 
-.PHONY: checks checks-faults scan-shift four-state clock-tree supply-current
+.PHONY: checks checks-faults scan-shift four-state clock-tree supply-current ir-em-report
 
 checks: scan-shift four-state clock-tree supply-current
 
@@ -32,6 +34,10 @@ clock-tree: $(BUILD)/finish/finish.odb
 supply-current:
 	python3 scripts/supply_current.py --def $(ROUTED_DEF) --ir $(IR_OUT)
 
+# Run record and drop maps from the whole sign-off run, written into runs/
+ir-em-report:
+	python3 scripts/ir_em_report.py $(SIGNOFF_OUT)/full --def $(ROUTED_DEF) --commit $(IR_EM_COMMIT) --out runs
+
 # Each planted fault must make its check fail
 expect_failure = if ( $(1) ) > $(CHECKS_OUT)/faults/$(2).txt 2>&1; then echo "$(2): passed with the fault planted"; exit 1; fi; \
 	echo "$(2): $$(grep -m1 'FAIL' $(CHECKS_OUT)/faults/$(2).txt)"
@@ -44,4 +50,12 @@ checks-faults: $(BUILD)/place/place.odb $(BUILD)/synth/$(TOP).v
 	@$(call expect_failure,$(call measure_clock_tree,$(BUILD)/place/placed.def,,$(CHECKS_OUT)/faults/clock_tree.log),clock_tree_placed)
 	@for case in over unparsed missing; do \
 	    $(call expect_failure,python3 scripts/supply_current.py --def $(SUPPLY_CASES)/strap.def --ir $(SUPPLY_CASES)/$$case --nets VDD,supply_$$case); \
+	done
+	@python3 scripts/ir_em_report.py $(IR_EM_CASE) --def $(SUPPLY_CASES)/strap.def --nets VDD --out $(CHECKS_OUT)/ir_em > $(CHECKS_OUT)/ir_em.txt 2>&1 \
+	    || { echo "ir_em_report fails on its good case:"; cat $(CHECKS_OUT)/ir_em.txt; exit 1; }
+	@rm -rf $(CHECKS_OUT)/faults/ir_em && mkdir -p $(CHECKS_OUT)/faults/ir_em
+	@cp -r $(IR_EM_CASE) $(CHECKS_OUT)/faults/ir_em/missing && rm $(CHECKS_OUT)/faults/ir_em/missing/ir/VDD.voltage.csv
+	@cp -r $(IR_EM_CASE) $(CHECKS_OUT)/faults/ir_em/truncated && head -c 400 $(IR_EM_CASE)/report.json > $(CHECKS_OUT)/faults/ir_em/truncated/report.json
+	@for case in missing truncated; do \
+	    $(call expect_failure,python3 scripts/ir_em_report.py $(CHECKS_OUT)/faults/ir_em/$$case --def $(SUPPLY_CASES)/strap.def --nets VDD --out $(CHECKS_OUT)/faults/ir_em/$$case/out,ir_em_$$case); \
 	done
