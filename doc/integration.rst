@@ -1,0 +1,490 @@
+Lensing-PLR integration notes
+=============================
+
+``plr_chip`` is a complete chip: the correlator core with its seven SRAMs
+inside a ring of 64 pads, on a square die of 2,509.92 um with a core of
+1,784.16 um. It has one core supply at 1.2 V and one I/O supply for the pads,
+three functional clocks that are asynchronous to each other, one chip reset and
+a scan shift mode. These notes give what a board or package designer needs. The
+behaviour at the pins is specified in the Lensing-PLR interface, and the
+clocking and floorplan in the Lensing-PLR plan. Figures come from the third
+whole sign-off (commit 5282d94, ``runs/signoff_third.rst``) until the release
+run replaces them.
+
+Pads and supplies
+-----------------
+
+Each side holds 16 pads, counted from the south end (west and east sides) or
+the west end (south and north sides). Every pad has a 70 um bond pad
+(``bondpad_70x70``) outside it. The bond pad of slot n is centred
+394 + 114 (n - 1) um from that end of the die and about 105 um in from the die
+edge, so the pitch is 114 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - Slots 1 to 16
+   * - west
+     - ``smp_i[0]`` to ``smp_i[5]``, ``smp_q[0]`` to ``smp_q[5]``, VDD, VSS,
+       IOVDD, IOVSS
+   * - south
+     - ``clk``, ``smp_clk``, IOVDD, IOVSS, ``agc_gain[0]`` to ``agc_gain[2]``,
+       VDD, VSS, ``agc_gain[3]`` to ``agc_gain[5]``, IOVDD, IOVSS, VDD, VSS
+   * - north
+     - IOVDD, IOVSS, VDD, ``rst_n``, ``spi_sck``, ``spi_cs_n``, ``spi_mosi``,
+       ``spi_miso``, ``irq``, VSS, IOVDD, IOVSS, VDD, VSS, IOVDD, IOVSS
+   * - east
+     - ``epoch``, IOVDD, IOVSS, ``test_mode``, ``scan_en``, ``scan_in[0]`` to
+       ``scan_in[3]``, VDD, VSS, ``scan_out[0]`` to ``scan_out[3]``, IOVSS
+
+.. list-table::
+   :header-rows: 1
+
+   * - Supply
+     - Pads
+     - Pad cell
+     - Voltage (slow, typical, fast corner)
+   * - VDD, core
+     - 6
+     - ``sg13g2_IOPadVdd``
+     - 1.08, 1.20, 1.32 V
+   * - VSS, core
+     - 6
+     - ``sg13g2_IOPadVss``
+     - 0 V
+   * - IOVDD, pads
+     - 7
+     - ``sg13g2_IOPadIOVdd``
+     - 3.0, 3.3, 3.6 V (the pad library's corners)
+   * - IOVSS, pads
+     - 8
+     - ``sg13g2_IOPadIOVss``
+     - 0 V
+
+The 24 inputs use ``sg13g2_IOPadIn`` and the 13 outputs
+``sg13g2_IOPadOut16mA``. There are no power switches, no second core domain
+and no power-on reset, so ``rst_n`` must be held low while the supplies come
+up. The core supply pads feed a TopMetal1 and TopMetal2 core ring. The
+static drop was solved with ideal sources at the six VDD and six VSS pad pins,
+so the package and board drop add to the figures below.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Dir
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     - own
+     - core clock, 133 MHz, and the scan clock in shift
+   * - ``smp_clk``
+     - in
+     - own
+     - sample clock, 33.25 MHz, forwarded with the samples
+   * - ``smp_i[5:0]``, ``smp_q[5:0]``
+     - in
+     - ``smp_clk``
+     - samples, two's complement
+   * - ``agc_gain[5:0]``, ``epoch``
+     - out
+     - ``smp_clk``
+     - front end gain, epoch marker
+   * - ``spi_sck``, ``spi_cs_n``, ``spi_mosi``, ``spi_miso``
+     - in, in, in, out
+     - ``spi_sck``
+     - SPI mode 0, up to 20 MHz, ``spi_sck`` low while idle
+   * - ``irq``
+     - out
+     - none
+     - interrupt, active high level
+   * - ``rst_n``
+     - in
+     - none
+     - chip reset, active low, asserted asynchronously
+   * - ``test_mode``, ``scan_en``
+     - in
+     - static, ``clk``
+     - 0 in functional operation, 1 in scan shift
+   * - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - in, out
+     - ``clk``
+     - scan chains. ``scan_out`` is 0 while ``test_mode`` is 0.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Period
+     - Source
+     - Insertion delay, slow corner
+   * - ``clk``
+     - south slot 1
+     - 7.518 ns (133 MHz)
+     - four times the sample rate, from the ADC's reference
+     - 2.324 to 2.672 ns, skew 0.347 ns
+   * - ``smp_clk``
+     - south slot 2
+     - 30.075 ns (33.25 MHz)
+     - forwarded by the ADC with the samples
+     - 1.385 ns mean
+   * - ``spi_sck``
+     - north slot 5
+     - 50 ns or more
+     - host, runs only inside a frame
+     - 1.480 ns mean
+   * - ``scan_clk``
+     - ``clk``
+     - 40 ns (25 MHz)
+     - tester, shift mode only
+     - 2.365 ns mean
+
+We assume no phase relation between the three functional clocks, even though
+``clk`` is four times the sample rate, and every crossing is synchronized
+(Lensing-PLR plan, Crossings). The core takes a sample only once four ``clk``
+cycles have passed since the last one, so ``smp_clk`` must never be faster than
+a quarter of ``clk``. The ``clk`` figures come from the project's insertion
+delay script on the routed tree, the others from the sign-off run's mean
+register arrival.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Clears
+     - First access after it
+   * - ``rst_n`` low
+     - 150 ns, with ``clk`` and ``smp_clk`` running
+     - everything, and sets ``CTRL.CORE_RESET``
+     - a SPI frame that starts after ``spi_cs_n`` has been high for 100 ns
+       since the release
+   * - ``CTRL.CORE_RESET``
+     - one SPI frame
+     - lanes, scheduler, time base, accumulation and loop state
+     - ``MEAS_DATA`` reads 0 until a new record
+   * - ``CTRL.SAMPLE_RESET``
+     - one sample
+     - AGC, samples are dropped and counted
+     - the next sample after the clear enters the correlators
+   * - ``spi_cs_n`` high
+     - 100 ns
+     - SPI bit counter, command and shift register
+     - a new command at the first rising edge
+
+The full definition is in the Lensing-PLR interface, Resets. A normal start is:
+
+#. Hold ``rst_n`` low while the supplies come up and for at least 150 ns
+   with ``clk`` and ``smp_clk`` running.
+#. Release ``rst_n``. It is synchronized into ``clk`` and ``smp_clk``, and the
+   SPI logic leaves reset once ``spi_cs_n`` has been seen high, so a release
+   in the middle of a frame takes effect at the next frame.
+#. Keep ``spi_cs_n`` high for at least 100 ns, then write the hop table, the
+   channel settings and the initial values over SPI. ``CTRL.CORE_RESET``
+   reads 1 and the core is idle.
+#. Clear ``CTRL.CORE_RESET``. The time base starts with the next sample, and
+   ``epoch`` pulses at the first epoch start.
+
+Port timing and board loads
+---------------------------
+
+Input delays are the board's share, from the clock's rising edge at its pin
+to the data at the data pin. Output delays are what the board needs after the
+pin, so an output is valid at its pin by the period less the output delay.
+Every input is driven in the constraints by a model of ``sg13g2_IOPadOut16mA``
+with a sharp edge, and every output drives 10 pF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Mode
+     - Against
+     - Input delay, max and min
+     - Output delay, max and min
+   * - ``smp_i*``, ``smp_q*``
+     - func
+     - ``smp_clk`` rising
+     - 13.5, 0 ns
+     -
+   * - ``agc_gain*``, ``epoch``
+     - func
+     - ``smp_clk`` rising
+     -
+     - 12.0, 0 ns
+   * - ``spi_cs_n``, ``spi_mosi``
+     - func
+     - ``spi_sck`` rising
+     - 20.0, 0 ns
+     -
+   * - ``spi_miso``
+     - func
+     - ``spi_sck`` rising
+     -
+     - 25.0, 0 ns
+   * - ``rst_n``
+     - func
+     - none
+     - pad to the reset synchronizers within 7.518 ns, no hold check
+     -
+   * - ``irq``
+     - func
+     - none
+     -
+     - register to pad within 15.0 ns, no hold check
+   * - ``scan_in*``
+     - shift
+     - ``clk`` rising
+     - 12.0, 0 ns
+     -
+   * - ``scan_out*``, every other output
+     - shift
+     - ``clk`` rising
+     -
+     - 12.0, 0 ns
+
+Every budget was met at every corner in both modes. ``spi_cs_n`` also reaches
+the ``clk`` domain, where it releases the SPI reset, within 27.518 ns. The
+output pads' own capacitance limit is 2.1 pF at the slow corner, below the
+board load, so their outside pins were held to the range of their Liberty
+delay tables instead (``signoff/plr_chip.toml``, output pad entry). A board with
+more than 10 pF on an output needs its own check against those tables.
+
+Test mode and scan
+------------------
+
+In shift, ``test_mode``, ``scan_en`` and ``rst_n`` are held at 1. The clock
+muxes then feed ``clk`` into the sample and SPI trees, every reset
+synchronizer is bypassed, every other reset is masked, and ``agc_gain``,
+``epoch``, ``spi_miso`` and ``irq`` hold their reset values. Every register is
+on one of four chains, which start and end on the ``clk`` tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - In, out
+     - Flops
+     - Lockup latches
+   * - 0
+     - ``scan_in[0]``, ``scan_out[0]``
+     - 3,435
+     - 2
+   * - 1
+     - ``scan_in[1]``, ``scan_out[1]``
+     - 3,435
+     - 2
+   * - 2
+     - ``scan_in[2]``, ``scan_out[2]``
+     - 3,435
+     - 0
+   * - 3
+     - ``scan_in[3]``, ``scan_out[3]``
+     - 3,432
+     - 0
+
+A lockup latch (``sg13g2_dllrq_1``) sits wherever a chain passes from one clock
+tree to another. The chains shift at 25 MHz on ``clk``, 3,435 clocks to load
+or unload. The scan shift simulation shifted a walking one and a pseudorandom
+sequence through each chain and found each chain's length as listed
+(``runs/signoff_third.rst``, Project checks on the same layout).
+
+``scan_en`` is a constant in both signed-off modes (0 in ``func``, 1 in
+``shift``), so its own transitions are not timed. The tester must change it
+with ``clk`` stopped or with a long settling time before the next edge. A
+capture cycle (``scan_en`` at 0 with ``test_mode`` at 1) is not a signed-off
+mode, and no capture or at-speed pattern has been simulated.
+
+SRAM test pins
+--------------
+
+The SRAMs' BIST ports are not brought out. Each wrapper ties them off as
+below, so a memory is reached from outside only through its function: the hop
+table through ``HOP_DATA`` and the measurement FIFO through its records. The
+accumulation and loop-state memories have no test access.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro pins
+     - Tied to
+     - Wrappers
+   * - ``A_BIST_CLK``, ``A_BIST_EN``, ``A_BIST_MEN``, ``A_BIST_WEN``,
+       ``A_BIST_REN``, ``A_BIST_ADDR``, ``A_BIST_DIN``, ``A_BIST_BM``
+     - 0
+     - all four
+   * - ``B_BIST_*``, the same pins of port B
+     - 0
+     - ``plr_sram_2p_256x32``
+   * - ``A_BM``, ``B_BM``, bit write mask
+     - all ones
+     - all four
+   * - ``A_DLY``, ``B_DLY``
+     - 1
+     - all four
+
+Power
+-----
+
+The sign-off run computed power at the typical corner (1.20 V, 25 C) from the
+activity of the testbench's workload run, 997.8 us of the peak workload (16
+channels, ungated, all-slot). The IR and electromigration record
+(``runs/ir_em.rst``) gives the same figures by unit, with drop maps of both
+rails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - mW
+   * - sequential
+     - 36.79
+   * - clock
+     - 10.76
+   * - combinational
+     - 9.48
+   * - pad cells
+     - 0.17
+   * - SRAMs
+     - 0.01
+   * - total
+     - 57.21
+
+That is 47.7 mA from VDD, about 8 mA a pad. At 1.25 times this load, the
+specification's case, the static drop is 0.477% on VDD and 0.444% on VSS
+against 2%, and the worst supply wire carries 26.9% of the technology LEF's DC
+limit (a Metal1 rail on VSS) against 60%. Leakage is 17.7 uW at 25 C. No
+figure is given at the slow corner or for IOVDD.
+
+Hand-off views
+--------------
+
+The views to be handed off are:
+
+- GDS with seal ring and fill
+- LEF abstract
+- Liberty in ``func`` at the slow, typical and fast corners
+- Verilog netlist without physical cells (fill, tap, decap, antenna diodes),
+  with supply pins
+- SPEF at the slow, typical and fast corners
+- SDC for ``func`` and ``shift``
+
+Their file names, and the result of reading each back into a tool, are added
+here once the Makefile builds them.
+
+What was checked
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result, third whole sign-off
+   * - setup, slow corner
+     - 0.997 ns in ``func``, 17.57 ns in ``shift``
+   * - hold, every corner
+     - 0.055 ns at the fast corner, both modes
+   * - testbench, RTL and netlists
+     - 10 runs pass on the RTL and on the synthesized and final netlists,
+       these from four start states
+   * - line and branch coverage
+     - 99.1%, 97.4%
+   * - mutants caught
+     - 26 of 30, 16 of 20 in control logic
+   * - equivalence
+     - final netlist against the synthesized one, and that against the RTL,
+       with ``scan_en`` at 0
+   * - clock crossings
+     - 749, each with a listed scheme
+   * - DRC, with extra rules and density
+     - 0
+   * - LVS
+     - clean, 182,766 instances
+   * - antenna
+     - 0 nets over
+   * - static drop, supply current
+     - as under Power
+   * - insertion delay and skew, scan shift, four-state reset
+     - pass (project scripts)
+
+What was not checked
+--------------------
+
+- Inside the SRAMs, the pad cells and the bond pads. They are the kit's, and
+  DRC and LVS take them as black boxes.
+- 877 DRC markers of the ``Pad.fR`` rules (Metal2 to TopMetal2) stand inside
+  the pad cells where each bond pad meets its I/O cell. They lie in black
+  boxes and are not counted.
+- Antennas on the inputs of ``bondpad_70x70`` and ``sg13g2_IOPadOut16mA``,
+  whose LEF has no gate area.
+- Glitch power, since the activity comes from a simulation without cell
+  delays, dynamic drop, the pads' own current and the I/O supplies.
+- The SRAMs' power, which rests on the kit's Liberty tables. Their state
+  conditions give almost nothing (7.5 uW for all seven).
+- Crossings inside the two-port SRAM, and the two crossings listed as static
+  (``rst_n`` and ``spi_en``), which rest on their written reasons.
+- The slow and fast parasitics, which are the kit's nominal extraction scaled
+  by 1.12 and 0.88.
+- Scan capture, ``scan_en`` transitions and the ``scan_out`` pins in the
+  equivalence proof.
+- ESD, latch-up and the package.
+
+Known weaknesses
+----------------
+
+``PERF_LOOP_LAT`` follows one channel at a time. If two samples lie five core
+cycles apart at an epoch end where a channel is restarted, that channel's last
+dump is written before the start discards it, the counter follows it and
+misses the uncontended update of another channel. A bench run at a 30.6 ns
+sample period read 0 for two seeds of eight. At 30.075 ns a five-cycle gap
+comes about once in 2,500 samples. The weakness is in the counter, not in the
+loop updates, and the register's definition in the Lensing-PLR interface is
+unchanged.
+
+Seven mutants survive, each a gap in the tests rather than in the design
+(``runs/signoff_third.rst``, Mutants):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Change
+     - Why no test catches it
+   * - 0
+     - a lane's ``carrier_step_q`` never reset
+     - read only after a write on the same edge
+   * - 2
+     - ``rd_addr[4]`` stuck at 1 in the accumulation valid clear
+     - every epoch rewrites all eight dumps before they are read
+   * - 21
+     - sample reset synchronizer bypass stuck off
+     - acts only in ``shift``
+   * - 24
+     - sample clock mux input inverted
+     - selected only in ``shift``
+   * - 99
+     - lane ``s1_start`` set during the core reset
+     - no channel is selected then
+   * - 101
+     - SPI ``req_write`` stuck at 1
+     - shows only with ``clk`` below about 60 MHz
+   * - 108
+     - record drop counter bit 15 stuck at 0
+     - needs 32,768 dropped records
+
+A bench run added after the sign-off, ``restart``, catches survivor 104 of that
+run. The saturation of an accumulator over a whole 65,535-sample slot is not
+run at chip level (Lensing-PLR design review, row 14), because it needs about
+45,000 full-scale samples.
