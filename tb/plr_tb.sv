@@ -676,6 +676,14 @@ module plr_tb;
     bring_up();
     program_case();
     start_time_base(0);
+
+    // Power window. It opens once every channel has taken its first loop update, 400
+    // samples into epoch 1, and closes at the last sample of the run, before the drain.
+    run_until(epoch_at(1) + 400, 1'b1);
+    $display("FIGURE tracking_start_ns %0d", longint'($realtime));
+    run_until(int'(case_words[H_RUN]), 1'b1);
+    $display("FIGURE tracking_end_ns %0d", longint'($realtime));
+
     drain_rest();
     finish_records();
     check_epochs(source_index);
