@@ -133,8 +133,10 @@ of the plan, and row 28 from the first routes. A row marked open has no covering
        2^23, and wraps a 24-bit accumulator.
      - minor
      - Saturating accumulators.
-     - open at chip level: a saturating slot needs about 45,000 full-scale
-       samples, beyond the testbench's time budget
+     - saturate (extra bench run). A wiped-off sample is at most 128, since
+       the sine and cosine magnitudes add to 4, so a plain 65,535-sample slot
+       stays below 2^23. The run saturates the prompt I sum over the 69,120
+       samples between two dumps of an ungated channel in hopping operation.
    * - 15
      - 4 x 7.518 ns is 30.072 ns, not the 30.075 ns sample period, so a core
        that pops exactly every fourth cycle either starves or overflows.

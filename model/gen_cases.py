@@ -386,6 +386,60 @@ def restart():
     return case
 
 
+def saturate():
+    """A full-scale transmitter on an ungated channel in hopping operation. The channel
+    dumps only in its burst slot, so bursts in slot 0 of frame 0 and slot 7 of frame 1
+    leave 15 slots between two dumps, over which the prompt I sum saturates."""
+    case = Case("saturate", 81)
+    slot_len = 4608
+    # Frames 2k and 2k + 1 differ in bit 0 alone, which keeps their bursts in one pair
+    # of slots, so the case starts at an odd frame.
+    case.setup(slot_len=slot_len, all_slot=False, frame_num=7, enable=0x0001, ungated=0x0001)
+    seeds = distinct_seeds(case.rng, 1)
+    # Carrier at rest and in phase with the channel, loud enough to clip. A slow code,
+    # 64 samples a chip, keeps the sum saturating in both source alignments.
+    code_freq = CODE_FREQ >> 3
+    tx = m.Transmitter(mode=m.Transmitter.CONTINUOUS, code_seed=seeds[0], code_freq=code_freq,
+                       amplitude=40)
+    case.stream(noise_seed=0x8181, noise_bits=2, transmitters=[tx])
+    # the earliest burst in frame 7 of the candidates ends the epoch soonest
+    best = None
+    for _ in range(2000):
+        hop_seed = case.rng.getrandbits(32)
+        slots = [m.burst_slot(hop_seed, 7 + f, case.table, 8) for f in range(8)]
+        if slots[0] == 0 and slots[1] == 7 and (best is None or slots[7] < best[1]):
+            best = (hop_seed, slots[7])
+    hop_seed, last = best
+    case.channel(0, 0, code_freq, tx.code_seed, hop_seed)
+    case.params[0] = slot_len
+    case.run([7 * 8 * slot_len + (last + 1) * slot_len + 600])
+    wide = saturate_free(case)
+    for delta in (0, 1):
+        assert wide[delta] != records_of(case)[delta], \
+            "saturate: no record of alignment %d depends on saturation" % delta
+    return case
+
+
+def records_of(case):
+    return [[r.words for seg in delta for r in seg.records] for delta in case.results]
+
+
+def saturate_free(case):
+    """Records of the same case with accumulators that never saturate."""
+    low, high = m.SAT_MIN, m.SAT_MAX
+    m.SAT_MIN, m.SAT_MAX = -(1 << 40), (1 << 40) - 1
+    try:
+        results = case.results
+        segments = case.segments
+        case.run(case.segments)
+        wide = records_of(case)
+    finally:
+        m.SAT_MIN, m.SAT_MAX = low, high
+        case.results = results
+        case.segments = segments
+    return wide
+
+
 BUILDERS = {
     "workload": workload,
     "hop1": lambda: hopping("hop1", 1),
@@ -396,6 +450,7 @@ BUILDERS = {
     "settings": settings,
     "reset": reset_case,
     "restart": restart,
+    "saturate": saturate,
 }
 
 

@@ -144,3 +144,9 @@ reason = "SPI select seen in clk, to release the SPI reset once it has been high
 scheme = "static"
 from = ["u_core.u_clk_rst.spi_en", "u_core.u_clk_rst.spi_fresh", "u_core.u_clk_rst.u_clk_reset.stages[1]"]
 reason = "SPI reset release from the clk reset synchronizer, its one-cycle pulse after rst_n and spi_en, which change only while spi_cs_n is high and spi_sck is stopped"
+
+# Saturating accumulation, about 8 ms of samples, too long for the main bench's budget
+[[extra_bench]]
+top = "plr_tb"
+files = ["tb/plr_tb_source.sv", "tb/plr_tb.sv"]
+plusargs = ["+test=saturate"]

@@ -1228,6 +1228,21 @@ module plr_tb;
     expect_word("DROPS", value, 32'd0);
   endtask
 
+  // Full-scale signal over 15 slots between two dumps of an ungated hopping channel, so
+  // the prompt I sum saturates. Only the record shows it, as e_pll against the model.
+  task automatic test_saturate();
+    logic [31:0] value;
+    bring_up();
+    program_case();
+    check_reg(SLOT_LEN, case_words[H_PARAM], "SLOT_LEN for the long slots");
+    start_time_base(0);
+    drain_rest();
+    finish_records();
+    check_epochs(source_index);
+    reg_read(DROPS, value);
+    expect_word("DROPS", value, 32'd0);
+  endtask
+
   // rst_n alone and with the other resets, in each core cycle of the crossings
   task automatic test_resets();
     logic [31:0] value;
@@ -1379,6 +1394,7 @@ module plr_tb;
       "core_reset": test_core_reset();
       "settings":   test_settings();
       "restart":    test_restart();
+      "saturate":   test_saturate();
       "resets":     test_resets();
       default:      fail({"unknown test ", test});
     endcase
