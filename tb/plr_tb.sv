@@ -676,6 +676,14 @@ module plr_tb;
     bring_up();
     program_case();
     start_time_base(0);
+
+    // Power window. It opens once every channel has taken its first loop update, 400
+    // samples into epoch 1, and closes at the last sample of the run, before the drain.
+    run_until(epoch_at(1) + 400, 1'b1);
+    $display("FIGURE tracking_start_ns %0d", longint'($realtime));
+    run_until(int'(case_words[H_RUN]), 1'b1);
+    $display("FIGURE tracking_end_ns %0d", longint'($realtime));
+
     drain_rest();
     finish_records();
     check_epochs(source_index);
@@ -1220,6 +1228,21 @@ module plr_tb;
     expect_word("DROPS", value, 32'd0);
   endtask
 
+  // Full-scale signal over 15 slots between two dumps of an ungated hopping channel, so
+  // the prompt I sum saturates. Only the record shows it, as e_pll against the model.
+  task automatic test_saturate();
+    logic [31:0] value;
+    bring_up();
+    program_case();
+    check_reg(SLOT_LEN, case_words[H_PARAM], "SLOT_LEN for the long slots");
+    start_time_base(0);
+    drain_rest();
+    finish_records();
+    check_epochs(source_index);
+    reg_read(DROPS, value);
+    expect_word("DROPS", value, 32'd0);
+  endtask
+
   // rst_n alone and with the other resets, in each core cycle of the crossings
   task automatic test_resets();
     logic [31:0] value;
@@ -1371,6 +1394,7 @@ module plr_tb;
       "core_reset": test_core_reset();
       "settings":   test_settings();
       "restart":    test_restart();
+      "saturate":   test_saturate();
       "resets":     test_resets();
       default:      fail({"unknown test ", test});
     endcase
