@@ -36,6 +36,11 @@ name = "fast_1p32V_m40C"
 role = "fast"
 extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
+# Power at the peak workload: steady all-slot tracking of every channel, between the workload run's marks
+[power]
+from_ns = "tracking_start_ns"
+to_ns = "tracking_end_ns"
+
 # Pad cells and bond pads, the kit's, which the layout's DEF instantiates
 [[macro]]
 name = "sg13g2_io"
