@@ -803,7 +803,7 @@ period exactly four core periods and reports cycles per sample (at most 4.0),
 channel updates per sample (at least 16) and the uncontended NCO update latency
 (at most 56 cycles), with no sample dropped. Its activity sets the power for the
 IR analysis. Bring-up, programming and the final drain are not the peak workload,
-so the run also prints ``tracking_start_ns`` (400 samples into epoch 1, once every
+so the run also prints ``tracking_start_ns`` (at least 400 samples into epoch 1, once every
 channel has taken its first loop update) and ``tracking_end_ns`` (the last sample
 of the run, before the drain), and the power window should be set to that span.
 Utilization and the floorplan rules are held by the floorplan
