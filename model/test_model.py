@@ -14,8 +14,8 @@ def test_sat24():
 
 
 def test_sat24_accumulation():
-    # 65,535 samples of the largest wiped-off value pass the 24-bit range
-    terms = np.full(65535, 192, dtype=np.int64)
+    # the largest wiped-off value is 128, and 65,536 of them pass 2^23 - 1
+    terms = np.full(65536, 128, dtype=np.int64)
     assert m.Chip._accumulate(0, terms) == 8388607
     assert m.Chip._accumulate(0, -terms) == -8388608
     # saturated sums come back with the first term of the other sign
