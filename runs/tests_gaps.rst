@@ -161,3 +161,35 @@ machine loaded by other work (load average about 10):
 The runs that drain records all the time (``fifo``, ``resets``, ``workload``)
 did not change, and their differences are load. At commit de73783, on a
 nearly idle machine, the bench check's note read 47 s.
+
+Check at the end
+----------------
+
+``make signoff-design BUILD=/var/cache/plr/tb SIGNOFF_JOBS=4`` at commit
+b635bb2 passed (lock, design, bench, coverage and mutants, about 20 minutes
+of wall time with other work on the machine):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - bench
+     - 11 runs passed, ``rtl_simulation_s`` 37.4, no time note
+   * - coverage
+     - lines 99.5%, branches 98.2% (the main bench alone 99.1% and 97.4%)
+   * - mutants
+     - 26 of 30 overall, 17 of 20 in control logic, survivors 0, 2, 21, 24,
+       99, 101 and 108 as before
+
+Open
+----
+
+* Negative saturation is not reached at chip level. ``uncovered.txt`` lists
+  the ``24'h800000`` arm of ``plr_lane_accumulate.sv`` line 15, because the
+  case clips the prompt I sum upward only. One channel can saturate only one
+  arm at a time, so a second channel in opposite phase, or a second stretch,
+  would be needed.
+* The power window was not tried with the power check.
+* The saturate run is not part of the bench check, since it is an extra bench
+  entry, and it adds about 20 s to every mutant's runs.
