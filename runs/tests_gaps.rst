@@ -165,9 +165,10 @@ nearly idle machine, the bench check's note read 47 s.
 Check at the end
 ----------------
 
-``make signoff-design BUILD=/var/cache/plr/tb SIGNOFF_JOBS=4`` at commit
-b635bb2 passed (lock, design, bench, coverage and mutants, about 20 minutes
-of wall time with other work on the machine):
+``make signoff-design BUILD=/var/cache/plr/tb SIGNOFF_JOBS=4``, started at
+commit 99cf0d2, passed (lock, design, bench, coverage and mutants, about 20
+minutes of wall time with other work on the machine). The later commits change
+only documents and the model's unit test.
 
 .. list-table::
    :header-rows: 1
