@@ -147,3 +147,4 @@ clean:
 	rm -rf $(addprefix $(BUILD)/,synth hash $(STAGES) equivalence signoff)
 
 include scripts/checks.mk
+include flow/handoff.mk

@@ -1,0 +1,74 @@
+# Hand-off views of the signed-off layout, into $(BUILD)/handoff
+# The views are taken from the build as sign-off read it, so no rule here depends on a layout stage. A stage
+# that make saw as out of date would otherwise be rebuilt under a finished sign-off.
+
+HANDOFF := $(BUILD)/handoff
+SIGNOFF_FULL := $(SIGNOFF_OUT)/full
+HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_ENV = BUILD=$(BUILD) NUM_THREADS=$(NUM_THREADS) HANDOFF=$(HANDOFF) SIGNOFF_FULL=$(SIGNOFF_FULL) SDC=$(FUNC_SDC)
+HANDOFF_INPUTS = $(addprefix $(FINAL),.odb .def .gds) $(SIGNOFF_FULL)/layout/final.def \
+	$(foreach corner,$(HANDOFF_CORNERS),$(SIGNOFF_FULL)/parasitics/$(corner).spef)
+
+HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib)
+HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).spef)
+HANDOFF_VIEWS := $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).lef $(HANDOFF_LIBS) $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).pg.v \
+	$(HANDOFF_SPEFS) $(HANDOFF)/$(TOP)_func.sdc $(HANDOFF)/$(TOP)_shift.sdc
+
+.PHONY: handoff handoff-faults
+
+handoff: $(HANDOFF)/readback.txt
+
+# Inputs: present, and the layout that sign-off read
+# Their hashes are rewritten only when they change, so a second run redoes nothing.
+$(HANDOFF)/inputs.sha256: FORCE
+	@mkdir -p $(@D)
+	@for file in $(HANDOFF_INPUTS); do \
+	    [ -s $$file ] || { echo "handoff: missing $$file (run make signoff first)"; exit 1; }; \
+	done
+	@cmp -s $(FINAL).def $(SIGNOFF_FULL)/layout/final.def || \
+	    { echo "handoff: $(FINAL).def is not the layout that $(SIGNOFF_FULL) signed off"; exit 1; }
+	@sha256sum $(HANDOFF_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# GDS: the merged, sealed and filled stream that sign-off's DRC and LVS read
+$(HANDOFF)/$(TOP).gds: $(HANDOFF)/inputs.sha256
+	ln -f $(FINAL).gds $@ 2>/dev/null || cp $(FINAL).gds $@
+
+$(HANDOFF)/$(TOP).lef: $(HANDOFF)/inputs.sha256 flow/handoff_lef.tcl flow/handoff_common.tcl flow/settings.tcl
+	$(HANDOFF_ENV) $(call layout,flow/handoff_lef.tcl,$(HANDOFF)/lef.log)
+
+$(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).pg.v &: $(HANDOFF)/inputs.sha256 flow/handoff_netlist.tcl flow/handoff_common.tcl flow/settings.tcl
+	$(HANDOFF_ENV) $(call layout,flow/handoff_netlist.tcl,$(HANDOFF)/netlist.log)
+
+# Liberty: one session a corner, because with several corners loaded the fast model takes the slow delays
+$(HANDOFF)/$(TOP)_%.lib: $(HANDOFF)/inputs.sha256 flow/handoff_liberty.tcl flow/handoff_common.tcl $(FUNC_SDC) $(BONDPAD_VIEWS)
+	$(HANDOFF_ENV) CORNER=$* $(call layout,flow/handoff_liberty.tcl,$(HANDOFF)/liberty_$*.log)
+
+# SPEF: sign-off's own extraction of each corner
+$(HANDOFF)/$(TOP)_%.spef: $(HANDOFF)/inputs.sha256
+	ln -f $(SIGNOFF_FULL)/parasitics/$*.spef $@ 2>/dev/null || cp $(SIGNOFF_FULL)/parasitics/$*.spef $@
+
+# SDC: each mode as sign-off applies it, with the clocks propagated through the built trees
+$(HANDOFF)/$(TOP)_%.sdc: constraints/%.sdc $(HANDOFF)/inputs.sha256
+	{ echo '# $(TOP) $* mode, from $< as applied to the routed layout at sign-off'; cat $<; \
+	  echo; echo '# Clock trees are built'; echo 'set_propagated_clock [all_clocks]'; } > $@
+
+# Each view read back once by an open tool
+HANDOFF_READBACK = python3 scripts/handoff_readback.py --top $(TOP) --def $(FINAL).def --signoff $(SIGNOFF_FULL) \
+	--threads $(NUM_THREADS) --bondpad-lib $(BUILD)/views/bondpad_70x70.lib --corners '$(HANDOFF_CORNERS)'
+$(HANDOFF)/readback.txt: $(HANDOFF_VIEWS) scripts/handoff_readback.py scripts/handoff_readback_timing.tcl scripts/handoff_readback_gds.py
+	$(HANDOFF_READBACK) --views $(HANDOFF) --work $(HANDOFF)/readback --out $@.new
+	mv $@.new $@
+
+# Each planted fault must make its read-back fail
+HANDOFF_FAULTS := lef_pin_missing liberty_port_missing netlist_port_missing spef_cut sdc_unknown_port gds_wrong_die
+handoff-faults: $(HANDOFF)/readback.txt
+	@mkdir -p $(HANDOFF)/faults
+	@for fault in $(HANDOFF_FAULTS); do \
+	    if $(HANDOFF_READBACK) --views $(HANDOFF) --work $(HANDOFF)/faults/$$fault --inject $$fault \
+	        --out $(HANDOFF)/faults/$$fault.txt > $(HANDOFF)/faults/$$fault.log 2>&1; then \
+	        echo "handoff read-back passed with the fault $$fault planted"; exit 1; \
+	    fi; \
+	    echo "$$fault: $$(grep -m1 FAIL $(HANDOFF)/faults/$$fault.log)"; \
+	done
+
