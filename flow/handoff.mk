@@ -72,3 +72,25 @@ handoff-faults: $(HANDOFF)/readback.txt
 	    echo "$$fault: $$(grep -m1 FAIL $(HANDOFF)/faults/$$fault.log)"; \
 	done
 
+# Pinout from the final DEF, checked against the plan's pad ring and the interface's pins
+.PHONY: pinout pinout-faults
+pinout: doc/pinout.rst
+doc/pinout.rst: $(FINAL).def scripts/pinout.py scripts/def_pads.py doc/plan.rst doc/interface.rst
+	python3 scripts/pinout.py --def $(FINAL).def --out $@
+
+# Two planted mismatches: west pads swapped in the plan, irq turned into an input in the interface
+PINOUT_FAULTS = $(BUILD)/pinout/faults
+pinout-faults: doc/pinout.rst
+	@mkdir -p $(PINOUT_FAULTS)
+	@sed 's/``smp_i\[0\]`` to ``smp_i\[5\]``, ``smp_q\[0\]`` to ``smp_q\[5\]``/``smp_q[0]`` to ``smp_q[5]``, ``smp_i[0]`` to ``smp_i[5]``/' \
+	    doc/plan.rst > $(PINOUT_FAULTS)/plan.rst
+	@sed '/^   \* - ``irq``$$/{n;s/- out/- in/}' doc/interface.rst > $(PINOUT_FAULTS)/interface.rst
+	@for fault in plan interface; do \
+	    if cmp -s $(PINOUT_FAULTS)/$$fault.rst doc/$$fault.rst; then echo "pinout fault $$fault was not planted"; exit 1; fi; \
+	done
+	@if python3 scripts/pinout.py --def $(FINAL).def --plan $(PINOUT_FAULTS)/plan.rst --out $(PINOUT_FAULTS)/pinout.rst \
+	    > $(PINOUT_FAULTS)/plan.txt; then echo "pinout passed with the west pads swapped in the plan"; exit 1; fi
+	@echo "pinout fails with the west pads swapped: $$(grep -m1 FAIL $(PINOUT_FAULTS)/plan.txt)"
+	@if python3 scripts/pinout.py --def $(FINAL).def --interface $(PINOUT_FAULTS)/interface.rst --out $(PINOUT_FAULTS)/pinout.rst \
+	    > $(PINOUT_FAULTS)/interface.txt; then echo "pinout passed with irq an input in the interface"; exit 1; fi
+	@echo "pinout fails with irq an input: $$(grep -m1 FAIL $(PINOUT_FAULTS)/interface.txt)"
