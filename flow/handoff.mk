@@ -6,33 +6,31 @@ HANDOFF := $(BUILD)/handoff
 SIGNOFF_FULL := $(SIGNOFF_OUT)/full
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_ENV = BUILD=$(BUILD) NUM_THREADS=$(NUM_THREADS) HANDOFF=$(HANDOFF) SIGNOFF_FULL=$(SIGNOFF_FULL) SDC=$(FUNC_SDC)
-HANDOFF_INPUTS = $(addprefix $(FINAL),.odb .def .gds) $(SIGNOFF_FULL)/layout/final.def \
-	$(foreach corner,$(HANDOFF_CORNERS),$(SIGNOFF_FULL)/parasitics/$(corner).spef)
 
 HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib)
-HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).spef)
-HANDOFF_VIEWS := $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).lef $(HANDOFF_LIBS) $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).pg.v \
-	$(HANDOFF_SPEFS) $(HANDOFF)/$(TOP)_func.sdc $(HANDOFF)/$(TOP)_shift.sdc
+HANDOFF_VIEWS := $(HANDOFF)/links.done $(HANDOFF)/$(TOP).lef $(HANDOFF_LIBS) $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).pg.v \
+	$(HANDOFF)/$(TOP)_func.sdc $(HANDOFF)/$(TOP)_shift.sdc
 
 .PHONY: handoff handoff-faults
 
 handoff: $(HANDOFF)/readback.txt
 
-# Inputs: present, and the layout that sign-off read
+# Inputs: present, and the final DEF and GDS that sign-off read
 # Their hashes are rewritten only when they change, so a second run redoes nothing.
 $(HANDOFF)/inputs.sha256: FORCE
 	@mkdir -p $(@D)
-	@for file in $(HANDOFF_INPUTS); do \
-	    [ -s $$file ] || { echo "handoff: missing $$file (run make signoff first)"; exit 1; }; \
-	done
-	@cmp -s $(FINAL).def $(SIGNOFF_FULL)/layout/final.def || \
-	    { echo "handoff: $(FINAL).def is not the layout that $(SIGNOFF_FULL) signed off"; exit 1; }
-	@sha256sum $(HANDOFF_INPUTS) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@python3 scripts/handoff_inputs.py --report $(SIGNOFF_FULL)/report.json --layout $(FINAL).def $(FINAL).gds \
+	    --other $(FINAL).odb $(foreach corner,$(HANDOFF_CORNERS),$(SIGNOFF_FULL)/parasitics/$(corner).spef) --out $@
 
-# GDS: the merged, sealed and filled stream that sign-off's DRC and LVS read
-$(HANDOFF)/$(TOP).gds: $(HANDOFF)/inputs.sha256
-	ln -f $(FINAL).gds $@ 2>/dev/null || cp $(FINAL).gds $@
+# GDS and SPEF: the merged, sealed and filled stream that sign-off's DRC and LVS read, and sign-off's own extraction
+# of each corner. The links keep the sources' dates, so a stamp of their own stands for them.
+$(HANDOFF)/links.done: $(HANDOFF)/inputs.sha256
+	ln -f $(FINAL).gds $(HANDOFF)/$(TOP).gds 2>/dev/null || cp $(FINAL).gds $(HANDOFF)/$(TOP).gds
+	for corner in $(HANDOFF_CORNERS); do \
+	    ln -f $(SIGNOFF_FULL)/parasitics/$$corner.spef $(HANDOFF)/$(TOP)_$$corner.spef 2>/dev/null || \
+	    cp $(SIGNOFF_FULL)/parasitics/$$corner.spef $(HANDOFF)/$(TOP)_$$corner.spef || exit 1; \
+	done
+	touch $@
 
 $(HANDOFF)/$(TOP).lef: $(HANDOFF)/inputs.sha256 flow/handoff_lef.tcl flow/handoff_common.tcl flow/settings.tcl
 	$(HANDOFF_ENV) $(call layout,flow/handoff_lef.tcl,$(HANDOFF)/lef.log)
@@ -44,10 +42,6 @@ $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).pg.v &: $(HANDOFF)/inputs.sha256 flow/hand
 $(HANDOFF)/$(TOP)_%.lib: $(HANDOFF)/inputs.sha256 flow/handoff_liberty.tcl flow/handoff_common.tcl $(FUNC_SDC) $(BONDPAD_VIEWS)
 	$(HANDOFF_ENV) CORNER=$* $(call layout,flow/handoff_liberty.tcl,$(HANDOFF)/liberty_$*.log)
 
-# SPEF: sign-off's own extraction of each corner
-$(HANDOFF)/$(TOP)_%.spef: $(HANDOFF)/inputs.sha256
-	ln -f $(SIGNOFF_FULL)/parasitics/$*.spef $@ 2>/dev/null || cp $(SIGNOFF_FULL)/parasitics/$*.spef $@
-
 # SDC: each mode as sign-off applies it, with the clocks propagated through the built trees
 $(HANDOFF)/$(TOP)_%.sdc: constraints/%.sdc $(HANDOFF)/inputs.sha256
 	{ echo '# $(TOP) $* mode, from $< as applied to the routed layout at sign-off'; cat $<; \
@@ -56,7 +50,8 @@ $(HANDOFF)/$(TOP)_%.sdc: constraints/%.sdc $(HANDOFF)/inputs.sha256
 # Each view read back once by an open tool
 HANDOFF_READBACK = python3 scripts/handoff_readback.py --top $(TOP) --def $(FINAL).def --signoff $(SIGNOFF_FULL) \
 	--threads $(NUM_THREADS) --bondpad-lib $(BUILD)/views/bondpad_70x70.lib --corners '$(HANDOFF_CORNERS)'
-$(HANDOFF)/readback.txt: $(HANDOFF_VIEWS) scripts/handoff_readback.py scripts/handoff_readback_timing.tcl scripts/handoff_readback_gds.py
+$(HANDOFF)/readback.txt: $(HANDOFF_VIEWS) scripts/handoff_readback.py scripts/handoff_readback_timing.tcl scripts/handoff_readback_gds.py \
+	    scripts/handoff_readback_lef.tcl scripts/def_pads.py
 	$(HANDOFF_READBACK) --views $(HANDOFF) --work $(HANDOFF)/readback --out $@.new
 	mv $@.new $@
 
@@ -71,6 +66,13 @@ handoff-faults: $(HANDOFF)/readback.txt
 	    fi; \
 	    echo "$$fault: $$(grep -m1 FAIL $(HANDOFF)/faults/$$fault.log)"; \
 	done
+	@mkdir -p $(HANDOFF)/faults/inputs/final
+	@{ cat $(FINAL).def; echo '# changed after sign-off'; } > $(HANDOFF)/faults/inputs/final/$(TOP).def
+	@if python3 scripts/handoff_inputs.py --report $(SIGNOFF_FULL)/report.json --layout $(HANDOFF)/faults/inputs/final/$(TOP).def \
+	    --out $(HANDOFF)/faults/inputs/inputs.sha256 > $(HANDOFF)/faults/inputs.log; then \
+	    echo "handoff inputs passed with a DEF changed after sign-off"; exit 1; \
+	fi
+	@echo "def_changed: $$(grep -m1 FAIL $(HANDOFF)/faults/inputs.log)"
 
 # Pinout from the final DEF, checked against the plan's pad ring and the interface's pins
 .PHONY: pinout pinout-faults
