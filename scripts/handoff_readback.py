@@ -1,6 +1,7 @@
 """Read each hand-off view back with an open tool and write what it showed, failing on any view that does not read back."""
 import argparse
 import concurrent.futures
+import json
 import os
 import pathlib
 import re
@@ -22,6 +23,8 @@ CORNER_LIBRARIES = {
 
 # Routed netlist with the hand-off SPEF and SDC against sign-off's worst slack, in ns
 NETLIST_TOLERANCE = 0.005
+# Liberty model against the routed netlist at a port, in ns: how far the model may be more optimistic
+MODEL_TOLERANCE = 0.01
 
 failures = []
 report = []
@@ -53,7 +56,12 @@ def lines_with(text, prefix):
 
 
 # Planted faults: a damaged copy of one view
-def inject(fault, views, work):
+def view_names(top, corners):
+    names = [f"{top}.gds", f"{top}.lef", f"{top}.v", f"{top}.pg.v", f"{top}_func.sdc", f"{top}_shift.sdc"]
+    return names + [f"{top}_{corner}.{kind}" for corner in corners for kind in ("lib", "spef")]
+
+
+def inject(fault, views, work, names):
     if fault == "lef_pin_missing":
         text = (views / "plr_chip.lef").read_text()
         damaged = re.sub(r"  PIN spi_miso\n.*?  END spi_miso\n", "", text, flags=re.S)
@@ -84,9 +92,9 @@ def inject(fault, views, work):
     else:
         sys.exit(f"unknown fault {fault}")
     # The views left undamaged are taken as they are
-    for path in views.iterdir():
-        if path.is_file() and not (work / path.name).exists():
-            (work / path.name).symlink_to(path)
+    for name in names:
+        if not (work / name).exists():
+            (work / name).symlink_to(views / name)
 
 
 def check_gds(views, work, top, ring):
@@ -223,6 +231,8 @@ def check_netlists(views, work, top, corners, signoff, threads, bondpad_lib, rin
                        "LIBS": corner_libraries(corner, macros),
                        "NETLIST": str(netlist), "SDC_FILE": str(views / f"{top}_{mode}.sdc"),
                        "SPEF_FILE": str(views / f"{top}_{corner}.spef")}
+                if mode == "func":
+                    env["PORTS"] = "1"
                 jobs[(corner, mode)] = pool.submit(timing_run, work, f"netlist_{mode}_{corner}", env)
         # The LVS netlist with its supply pins, bond pads included
         pg_env = {"VIEW": "netlist", "TOP": top, "THREADS": str(threads), "LEFS": lef_files(macros),
@@ -230,10 +240,13 @@ def check_netlists(views, work, top, corners, signoff, threads, bondpad_lib, rin
                   "SDC_FILE": str(views / f"{top}_func.sdc"), "SPEF_FILE": str(views / f"{top}_{corners[0]}.spef")}
         pg_job = pool.submit(timing_run, work, "netlist_pg", pg_env)
 
+    flat = {}
     for (corner, mode), job in jobs.items():
         text = job.result()
         if text is None:
             continue
+        if mode == "func":
+            flat[corner] = {(name, delay): float(slack) for name, delay, slack in lines_with(text, "RESULT port")}
         worst = {fields[0]: float(fields[1]) for fields in lines_with(text, "RESULT worst")}
         worst.update({"registers": float(fields[1]) for fields in lines_with(text, "RESULT registers")})
         cells = lines_with(text, "RESULT cells")
@@ -271,6 +284,7 @@ def check_netlists(views, work, top, corners, signoff, threads, bondpad_lib, rin
             report.append(f"  {top}.pg.v: {cells[0][0]} cells linked, {supplies} supply pin connections")
             if supplies == 0:
                 fail(f"{top}.pg.v has no supply pin connections")
+    return flat
 
 
 def model_wrapper(library, top, path):
@@ -293,9 +307,10 @@ def model_wrapper(library, top, path):
     return True
 
 
-def check_models(views, work, top, corners, signoff, threads):
+def check_models(views, work, top, corners, signoff, threads, flat):
     report.append("Liberty model (OpenROAD), port slack in func against sign-off's, ns")
     report.append("  A lower slack means a longer setup or hold time at the pin, or a longer clock to output.")
+    report.append("  Flat is the hand-off netlist with its SPEF and SDC, as read back above.")
     report.append("  Ports whose sign-off figure rests on a set_max_delay are marked, since the model leaves such exceptions out.")
     sdc = (views / f"{top}_func.sdc").read_text() if (views / f"{top}_func.sdc").exists() else ""
     excepted = set(re.findall(r"^set_max_delay .*?\[get_ports \{?([\w\[\]]+)\}?\]", sdc, re.M))
@@ -328,8 +343,8 @@ def check_models(views, work, top, corners, signoff, threads):
         model = {(name, delay): float(slack) for name, delay, slack in lines_with(text, "RESULT port")}
         _worst, reference = signoff_rows(signoff, "func", corner)
         report.append(f"  {corner}: {arcs} timing groups")
-        report.append(f"    {'port':<14} {'check':<16} {'sign-off':>9} {'model':>9} {'difference':>10}")
-        largest = {}
+        report.append(f"    {'port':<14} {'check':<16} {'sign-off':>9} {'flat':>9} {'model':>9} {'-sign-off':>9} {'-flat':>9}")
+        ranges = {}
         for (name, delay), slack in sorted(reference.items()):
             output = re.sub(r"\[\d+\]$", "", name) in outputs
             check = {("max", False): "setup", ("min", False): "hold",
@@ -337,14 +352,22 @@ def check_models(views, work, top, corners, signoff, threads):
             if (name, delay) not in model:
                 fail(f"model at {corner} has no {check} timing at {name}, which sign-off timed")
                 continue
-            difference = model[(name, delay)] - slack
+            if (name, delay) not in flat.get(corner, {}):
+                fail(f"the netlist at {corner} has no {check} timing at {name}, which sign-off timed")
+                continue
+            value, routed = model[(name, delay)], flat[corner][(name, delay)]
             note = " (path exception)" if name in excepted else ""
-            report.append(f"    {name:<14} {check:<16} {slack:9.4f} {model[(name, delay)]:9.4f} {difference:+10.4f}{note}")
-            if not note:
-                low, high = largest.get(check, (0.0, 0.0))
-                largest[check] = (min(low, difference), max(high, difference))
-        for check, (low, high) in largest.items():
-            report.append(f"    {check}: model slack {low:+.4f} to {high:+.4f} ns from sign-off's")
+            report.append(f"    {name:<14} {check:<16} {slack:9.4f} {routed:9.4f} {value:9.4f} {value - slack:+9.4f} "
+                          f"{value - routed:+9.4f}{note}")
+            if note:
+                continue
+            for against, difference in (("sign-off", value - slack), ("flat", value - routed)):
+                low, high = ranges.get((check, against), (difference, difference))
+                ranges[(check, against)] = (min(low, difference), max(high, difference))
+            if value - routed > MODEL_TOLERANCE:
+                fail(f"model at {corner}: {check} at {name} is {value - routed:+.4f} ns more optimistic than the routed netlist")
+        for (check, against), (low, high) in sorted(ranges.items()):
+            report.append(f"    {check}: model slack {low:+.4f} to {high:+.4f} ns from the {against} figure")
 
 
 def main():
@@ -366,21 +389,25 @@ def main():
     args.work.mkdir(parents=True)
     views = args.views
     if args.inject:
-        inject(args.inject, views, args.work)
+        inject(args.inject, views, args.work, view_names(args.top, args.corners.split()))
         views = args.work
 
     ring = def_pads.read(args.def_path)
     corners = args.corners.split()
     report.append(f"Hand-off views in {args.views}, read back against {args.def_path} and {args.signoff}")
-    for view in [f"{args.top}.gds", f"{args.top}.lef", f"{args.top}.v", f"{args.top}.pg.v", f"{args.top}_func.sdc",
-                 f"{args.top}_shift.sdc"] + [f"{args.top}_{corner}.{kind}" for corner in corners for kind in ("lib", "spef")]:
+    summary = pathlib.Path(args.signoff) / "report.json"
+    verdict = json.loads(summary.read_text()).get("verdict") if summary.exists() else None
+    report.append(f"Sign-off run: verdict {verdict}")
+    if verdict is None:
+        fail(f"no sign-off verdict in {summary}")
+    for view in view_names(args.top, corners):
         if not (views / view).exists():
             fail(f"missing view {view}")
 
     check_gds(views, args.work, args.top, ring)
     check_lef(views, args.work, args.top, ring)
-    check_netlists(views, args.work, args.top, corners, args.signoff, args.threads, args.bondpad_lib, ring)
-    check_models(views, args.work, args.top, corners, args.signoff, args.threads)
+    flat = check_netlists(views, args.work, args.top, corners, args.signoff, args.threads, args.bondpad_lib, ring)
+    check_models(views, args.work, args.top, corners, args.signoff, args.threads, flat)
 
     report.append(f"HANDOFF READBACK {'FAIL' if failures else 'PASS'}: {len(failures)} failures")
     args.out.write_text("\n".join(report) + "\n")

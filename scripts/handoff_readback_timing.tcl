@@ -8,6 +8,20 @@ set_thread_count $::env(THREADS)
 
 proc result {args} { puts "RESULT [join $args]" }
 
+# Worst slack of every port's own paths, as the sign-off run reports them
+proc port_slacks {} {
+    foreach port [get_ports *] {
+        set name [get_property $port name]
+        if {[get_property $port direction] eq "input"} { set side -from } else { set side -to }
+        foreach delay {max min} {
+            set paths [find_timing_paths $side $port -path_delay $delay -group_path_count 1 -unique_paths_to_endpoint]
+            if {![llength $paths]} { continue }
+            set worst [lindex [lsort -real [lmap path $paths { get_property $path slack }]] 0]
+            result port $name $delay [format %.4f $worst]
+        }
+    }
+}
+
 foreach lef $::env(LEFS) { read_lef $lef }
 foreach lib $::env(LIBS) { read_liberty $lib }
 
@@ -33,6 +47,7 @@ if {$view eq "netlist"} {
         result registers max [format %.4f [get_property $path slack]] [lindex $ends 1]
         break
     }
+    if {[info exists ::env(PORTS)]} { port_slacks }
 } else {
     read_liberty $::env(MODEL)
     # The driver writes a wrapper with one instance of the model, its ports tied straight to the top's.
@@ -40,15 +55,5 @@ if {$view eq "netlist"} {
     link_design ${top}_model_top
     read_sdc $::env(SDC_FILE)
 
-    # Worst slack of every port's own paths, as the sign-off run reports them
-    foreach port [get_ports *] {
-        set name [get_property $port name]
-        if {[get_property $port direction] eq "input"} { set side -from } else { set side -to }
-        foreach delay {max min} {
-            set paths [find_timing_paths $side $port -path_delay $delay -group_path_count 1 -unique_paths_to_endpoint]
-            if {![llength $paths]} { continue }
-            set worst [lindex [lsort -real [lmap path $paths { get_property $path slack }]] 0]
-            result port $name $delay [format %.4f $worst]
-        }
-    }
+    port_slacks
 }
