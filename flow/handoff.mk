@@ -56,7 +56,7 @@ $(HANDOFF)/readback.txt: $(HANDOFF_VIEWS) scripts/handoff_readback.py scripts/ha
 	mv $@.new $@
 
 # Each planted fault must make its read-back fail
-HANDOFF_FAULTS := lef_pin_missing liberty_port_missing netlist_port_missing spef_cut sdc_unknown_port gds_wrong_die
+HANDOFF_FAULTS := lef_pin_missing liberty_port_missing liberty_optimistic netlist_port_missing spef_cut sdc_unknown_port gds_wrong_die
 handoff-faults: $(HANDOFF)/readback.txt
 	@mkdir -p $(HANDOFF)/faults
 	@for fault in $(HANDOFF_FAULTS); do \

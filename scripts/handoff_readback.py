@@ -72,6 +72,21 @@ def inject(fault, views, work, names):
             start = text.index('    pin("epoch")')
             end = text.index('    pin(', start + 1)
             (work / path.name).write_text(text[:start] + text[end:])
+    elif fault == "liberty_optimistic":
+        # epoch's clock to output made 1 ns shorter in every corner's model
+        for path in views.glob("plr_chip_*.lib"):
+            text = path.read_text()
+            start = text.index('    pin("epoch")')
+            end = text.index('    pin(', start + 1)
+            block, group = [], None
+            for line in text[start:end].split("\n"):
+                opened = re.match(r"\s*(\w+)\(", line)
+                if opened and opened[1] != "values":
+                    group = opened[1]
+                if group in ("cell_rise", "cell_fall") and re.match(r'\s*(values\()?"', line):
+                    line = re.sub(r"-?\d+\.\d+", lambda number: f"{float(number[0]) - 1.0:.5f}", line)
+                block.append(line)
+            (work / path.name).write_text(text[:start] + "\n".join(block) + text[end:])
     elif fault == "netlist_port_missing":
         text = (views / "plr_chip.v").read_text()
         (work / "plr_chip.v").write_text(text.replace(" output epoch;\n", "", 1).replace("    epoch,\n", "", 1))
