@@ -1,0 +1,98 @@
+# Hand-off views of the signed-off layout, into $(BUILD)/handoff
+# The views are taken from the build as sign-off read it, so no rule here depends on a layout stage. A stage
+# that make saw as out of date would otherwise be rebuilt under a finished sign-off.
+
+HANDOFF := $(BUILD)/handoff
+SIGNOFF_FULL := $(SIGNOFF_OUT)/full
+HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_ENV = BUILD=$(BUILD) NUM_THREADS=$(NUM_THREADS) HANDOFF=$(HANDOFF) SIGNOFF_FULL=$(SIGNOFF_FULL) SDC=$(FUNC_SDC)
+
+HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib)
+HANDOFF_VIEWS := $(HANDOFF)/links.done $(HANDOFF)/$(TOP).lef $(HANDOFF_LIBS) $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).pg.v \
+	$(HANDOFF)/$(TOP)_func.sdc $(HANDOFF)/$(TOP)_shift.sdc
+
+.PHONY: handoff handoff-faults
+
+handoff: $(HANDOFF)/readback.txt
+
+# Inputs: present, and the final DEF and GDS that sign-off read
+# Their hashes are rewritten only when they change, so a second run redoes nothing.
+$(HANDOFF)/inputs.sha256: FORCE
+	@mkdir -p $(@D)
+	@python3 scripts/handoff_inputs.py --report $(SIGNOFF_FULL)/report.json --layout $(FINAL).def $(FINAL).gds \
+	    --other $(FINAL).odb $(foreach corner,$(HANDOFF_CORNERS),$(SIGNOFF_FULL)/parasitics/$(corner).spef) --out $@
+
+# GDS and SPEF: the merged, sealed and filled stream that sign-off's DRC and LVS read, and sign-off's own extraction
+# of each corner. The links keep the sources' dates, so a stamp of their own stands for them.
+$(HANDOFF)/links.done: $(HANDOFF)/inputs.sha256
+	ln -f $(FINAL).gds $(HANDOFF)/$(TOP).gds 2>/dev/null || cp $(FINAL).gds $(HANDOFF)/$(TOP).gds
+	for corner in $(HANDOFF_CORNERS); do \
+	    ln -f $(SIGNOFF_FULL)/parasitics/$$corner.spef $(HANDOFF)/$(TOP)_$$corner.spef 2>/dev/null || \
+	    cp $(SIGNOFF_FULL)/parasitics/$$corner.spef $(HANDOFF)/$(TOP)_$$corner.spef || exit 1; \
+	done
+	touch $@
+
+$(HANDOFF)/$(TOP).lef: $(HANDOFF)/inputs.sha256 flow/handoff_lef.tcl flow/handoff_common.tcl flow/settings.tcl
+	$(HANDOFF_ENV) $(call layout,flow/handoff_lef.tcl,$(HANDOFF)/lef.log)
+
+$(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).pg.v &: $(HANDOFF)/inputs.sha256 flow/handoff_netlist.tcl flow/handoff_common.tcl flow/settings.tcl
+	$(HANDOFF_ENV) $(call layout,flow/handoff_netlist.tcl,$(HANDOFF)/netlist.log)
+
+# Liberty: one session a corner, because with several corners loaded the fast model takes the slow delays
+$(HANDOFF)/$(TOP)_%.lib: $(HANDOFF)/inputs.sha256 flow/handoff_liberty.tcl flow/handoff_common.tcl $(FUNC_SDC) $(BONDPAD_VIEWS)
+	$(HANDOFF_ENV) CORNER=$* $(call layout,flow/handoff_liberty.tcl,$(HANDOFF)/liberty_$*.log)
+
+# SDC: each mode as sign-off applies it, with the clocks propagated through the built trees
+$(HANDOFF)/$(TOP)_%.sdc: constraints/%.sdc $(HANDOFF)/inputs.sha256
+	{ echo '# $(TOP) $* mode, from $< as applied to the routed layout at sign-off'; cat $<; \
+	  echo; echo '# Clock trees are built'; echo 'set_propagated_clock [all_clocks]'; } > $@
+
+# Each view read back once by an open tool
+HANDOFF_READBACK = python3 scripts/handoff_readback.py --top $(TOP) --def $(FINAL).def --signoff $(SIGNOFF_FULL) \
+	--threads $(NUM_THREADS) --bondpad-lib $(BUILD)/views/bondpad_70x70.lib --corners '$(HANDOFF_CORNERS)'
+$(HANDOFF)/readback.txt: $(HANDOFF_VIEWS) scripts/handoff_readback.py scripts/handoff_readback_timing.tcl scripts/handoff_readback_gds.py \
+	    scripts/handoff_readback_lef.tcl scripts/def_pads.py
+	$(HANDOFF_READBACK) --views $(HANDOFF) --work $(HANDOFF)/readback --out $@.new
+	mv $@.new $@
+
+# Each planted fault must make its read-back fail
+HANDOFF_FAULTS := lef_pin_missing liberty_port_missing liberty_optimistic netlist_port_missing spef_cut sdc_unknown_port gds_wrong_die
+handoff-faults: $(HANDOFF)/readback.txt
+	@mkdir -p $(HANDOFF)/faults
+	@for fault in $(HANDOFF_FAULTS); do \
+	    if $(HANDOFF_READBACK) --views $(HANDOFF) --work $(HANDOFF)/faults/$$fault --inject $$fault \
+	        --out $(HANDOFF)/faults/$$fault.txt > $(HANDOFF)/faults/$$fault.log 2>&1; then \
+	        echo "handoff read-back passed with the fault $$fault planted"; exit 1; \
+	    fi; \
+	    echo "$$fault: $$(grep -m1 FAIL $(HANDOFF)/faults/$$fault.log)"; \
+	done
+	@mkdir -p $(HANDOFF)/faults/inputs/final
+	@{ cat $(FINAL).def; echo '# changed after sign-off'; } > $(HANDOFF)/faults/inputs/final/$(TOP).def
+	@if python3 scripts/handoff_inputs.py --report $(SIGNOFF_FULL)/report.json --layout $(HANDOFF)/faults/inputs/final/$(TOP).def \
+	    --out $(HANDOFF)/faults/inputs/inputs.sha256 > $(HANDOFF)/faults/inputs.log; then \
+	    echo "handoff inputs passed with a DEF changed after sign-off"; exit 1; \
+	fi
+	@echo "def_changed: $$(grep -m1 FAIL $(HANDOFF)/faults/inputs.log)"
+
+# Pinout from the final DEF, checked against the plan's pad ring and the interface's pins
+.PHONY: pinout pinout-faults
+pinout: doc/pinout.rst
+doc/pinout.rst: $(FINAL).def scripts/pinout.py scripts/def_pads.py doc/plan.rst doc/interface.rst
+	python3 scripts/pinout.py --def $(FINAL).def --out $@
+
+# Two planted mismatches: west pads swapped in the plan, irq turned into an input in the interface
+PINOUT_FAULTS = $(BUILD)/pinout/faults
+pinout-faults: doc/pinout.rst
+	@mkdir -p $(PINOUT_FAULTS)
+	@sed 's/``smp_i\[0\]`` to ``smp_i\[5\]``, ``smp_q\[0\]`` to ``smp_q\[5\]``/``smp_q[0]`` to ``smp_q[5]``, ``smp_i[0]`` to ``smp_i[5]``/' \
+	    doc/plan.rst > $(PINOUT_FAULTS)/plan.rst
+	@sed '/^   \* - ``irq``$$/{n;s/- out/- in/}' doc/interface.rst > $(PINOUT_FAULTS)/interface.rst
+	@for fault in plan interface; do \
+	    if cmp -s $(PINOUT_FAULTS)/$$fault.rst doc/$$fault.rst; then echo "pinout fault $$fault was not planted"; exit 1; fi; \
+	done
+	@if python3 scripts/pinout.py --def $(FINAL).def --plan $(PINOUT_FAULTS)/plan.rst --out $(PINOUT_FAULTS)/pinout.rst \
+	    > $(PINOUT_FAULTS)/plan.txt; then echo "pinout passed with the west pads swapped in the plan"; exit 1; fi
+	@echo "pinout fails with the west pads swapped: $$(grep -m1 FAIL $(PINOUT_FAULTS)/plan.txt)"
+	@if python3 scripts/pinout.py --def $(FINAL).def --interface $(PINOUT_FAULTS)/interface.rst --out $(PINOUT_FAULTS)/pinout.rst \
+	    > $(PINOUT_FAULTS)/interface.txt; then echo "pinout passed with irq an input in the interface"; exit 1; fi
+	@echo "pinout fails with irq an input: $$(grep -m1 FAIL $(PINOUT_FAULTS)/interface.txt)"
