@@ -42,8 +42,11 @@ from_ns = "tracking_start_ns"
 to_ns = "tracking_end_ns"
 
 # Pad cells and bond pads, the kit's, which the layout's DEF instantiates
+# Only the pad library at the core supply of each corner. Left to the kit, timing also read its 1.35 V
+# core-side library, whose faster pads then set the port figures.
 [[macro]]
 name = "sg13g2_io"
+lib = { slow = "$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib", typical = "$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib", fast = "$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib" }
 
 # The bond pad ships without Liberty or model: scripts/bondpad_views.py writes both
 [[macro]]
