@@ -16,7 +16,7 @@ include tools/tools.mk
 FLOW_COMMON := flow/common.tcl flow/settings.tcl $(LAYOUT_HOOKS) $(FUNC_SDC)
 FLOW_CORNERS := flow/corners.tcl $(SHIFT_SDC) $(FLOW_COMMON)
 
-.PHONY: all ci synth layout $(STAGES) gds equivalence signoff-design signoff-early signoff-quick check-floorplan check-floorplan-faults picture routed-picture signoff clean FORCE
+.PHONY: all ci synth layout $(STAGES) gds equivalence signoff-design signoff-early signoff-quick check-floorplan check-floorplan-faults picture routed-picture signoff signoff-verdict clean FORCE
 .DELETE_ON_ERROR:
 
 all: signoff-design check-floorplan check-floorplan-faults signoff-early equivalence picture
@@ -153,8 +153,14 @@ signoff: $(FINAL).gds $(BONDPAD_VIEWS) $(BUILD)/place/place.odb $(BUILD)/synth/$
 	    if $(MAKE) --no-print-directory $$check > $(SIGNOFF_OUT)/$$check.txt 2>&1; then result=PASS; else result=FAIL; fi; \
 	    echo "$$check: $$result" >> $(SIGNOFF_OUT)/summary.txt; \
 	done
-	@cat $(SIGNOFF_OUT)/summary.txt
-	@test -s $(SIGNOFF_OUT)/summary.txt && ! grep -v -e "^signoff: SIGNOFF PASS$$" -e ": PASS$$" $(SIGNOFF_OUT)/summary.txt > /dev/null
+	@$(MAKE) --no-print-directory signoff-verdict
+
+# The verdict line goes on to count the checks, so only its start is matched.
+SIGNOFF_SUMMARY ?= $(SIGNOFF_OUT)/summary.txt
+signoff-verdict:
+	@cat $(SIGNOFF_SUMMARY)
+	@test -s $(SIGNOFF_SUMMARY) && grep -q "^signoff: SIGNOFF PASS " $(SIGNOFF_SUMMARY) && \
+	    ! grep -v -e "^signoff: SIGNOFF PASS " -e "^[a-z-]*: PASS$$" $(SIGNOFF_SUMMARY) > /dev/null
 
 # Timing and limits alone, between layouts
 signoff-quick: $(FINAL).gds $(BONDPAD_VIEWS)

@@ -59,3 +59,8 @@ checks-faults: $(BUILD)/place/place.odb $(BUILD)/synth/$(TOP).v
 	@for case in missing truncated; do \
 	    $(call expect_failure,python3 scripts/ir_em_report.py $(CHECKS_OUT)/faults/ir_em/$$case --def $(SUPPLY_CASES)/strap.def --nets VDD --out $(CHECKS_OUT)/faults/ir_em/$$case/out,ir_em_$$case); \
 	done
+	@$(MAKE) --no-print-directory signoff-verdict SIGNOFF_SUMMARY=tests/cases/signoff_summary/pass.txt > $(CHECKS_OUT)/faults/verdict_pass.txt 2>&1 \
+	    || { echo "signoff-verdict fails on its good case"; exit 1; }
+	@for case in open own_check_failed empty; do \
+	    $(call expect_failure,$(MAKE) --no-print-directory signoff-verdict SIGNOFF_SUMMARY=tests/cases/signoff_summary/$$case.txt,verdict_$$case); \
+	done
