@@ -10,14 +10,13 @@ GDS have the hashes that the sign-off report lists for them, and it fails if
 they differ. Each view is then read back once by an open tool, and what the
 tool read is written to ``$(BUILD)/handoff/readback.txt``.
 
-The figures below come from ``make handoff`` at commit c5ae775 on the build of
-the third whole sign-off (``runs/signoff_third.rst``, layout of commit
-5282d94, verdict ``SIGNOFF PASS``). From an empty hand-off folder it took 149 s
-on four threads, and 116 s in an earlier run of the same views. Writing the
-views takes about half a minute of that (each corner's model about 8 s), and
-the read-back the rest, with three OpenROAD sessions side by side, so the time
-moves with the machine's load. A second run with nothing changed takes 5 s,
-most of it hashing the inputs.
+The figures below come from ``make handoff`` on the release run's build
+(``runs/signoff_release.rst``, commit e36d0d6, verdict ``SIGNOFF PASS``),
+with the scripts of commit 15eefee. From an empty hand-off folder it took
+136 s on four threads. Writing the views takes about half a minute of that
+(each corner's model about 8 s), and the read-back the rest, with three
+OpenROAD sessions side by side, so the time moves with the machine's load. A
+second run with nothing changed takes 5 s, most of it hashing the inputs.
 
 Views
 -----
@@ -123,30 +122,27 @@ model's setup or hold time at the pin, or its clock to output, is longer.
    * - input setup
      - slow, typical, fast
      - -0.0004 to +0.0016, +0.0074 to +0.0084, -0.0012 to +0.0001
-     - -0.374 to -0.266, -0.227 to -0.175, -0.136 to -0.108
+     - the same
    * - input hold
      - slow, typical, fast
      - -0.0094 to -0.0011, -0.0056 to -0.0002, -0.0034 to +0.0003
-     - +0.041 to +0.094, +0.018 to +0.041, +0.009 to +0.019
+     - the same
    * - clock to output
      - slow, typical, fast
      - -0.0053 to -0.0013, -0.0026 to +0.0026, -0.0010 to +0.0010
-     - -0.608 to -0.477, -0.251 to -0.134, -0.141 to -0.058
+     - the same
    * - output hold
      - slow, typical, fast
      - -0.0028 to -0.0008, -0.0005 to +0.0009, 0 to +0.0015
-     - +0.943 to +0.956, +0.326 to +0.334, +0.133 to +0.136
+     - the same
 
 The model follows the routed netlist to within 10 ps at every port, and the
-read-back fails if it is more than 10 ps more optimistic anywhere. The larger
-differences from sign-off's figures are not the model's. The sign-off session
-also reads the kit's second I/O library of each corner (the one for a higher
-core supply), which changes the pad cells' delays. With that library read as
-well, the routed netlist gives sign-off's port slacks exactly (``epoch`` at
-9.2300 and 5.8051 ns, ``agc_gain[0]`` at 10.1232 and 5.1705 ns,
-``smp_i[0]`` setup at 12.4147 ns at the slow corner). The hand-off views use
-the I/O library of the chip's own core supply. With it every port still meets
-its budget. The smallest port slacks are 2.075 ns for setup (``scan_in[2]``,
+read-back fails if it is more than 10 ps more optimistic anywhere. Sign-off's
+port slacks equal the routed netlist's. On the third whole sign-off's build
+they did not, by up to 0.96 ns, because that run also read the kit's pad
+library for a 1.35 V core side, whose faster pads set the port figures. The
+sign-off configuration now names the pad library of each corner's own core
+supply. The smallest port slacks are 2.075 ns for setup (``scan_in[2]``,
 slow), 0.190 ns for hold (``scan_in[0]``, fast), 8.695 ns for clock to output
 (``epoch``, slow) and 2.279 ns for output hold (``spi_miso``, fast).
 
@@ -155,16 +151,11 @@ Known weaknesses
 
 - The model leaves out path exceptions. ``rst_n``, ``spi_cs_n`` and ``irq``
   are bounded by ``set_max_delay`` in the functional SDC, and their model
-  figures differ from sign-off's by up to 2.8 ns. These ports are marked in
+  figures differ from sign-off's by up to 2.4 ns. These ports are marked in
   ``readback.txt`` and held to no bound. Their own constraints must be applied
   at the next level.
 - At the typical corner the model is up to 8.4 ps more optimistic than the
   routed netlist for input setup, close to the 10 ps bound.
-- The whole worst setup slack of the netlist read-back differs from sign-off's
-  by up to 0.26 ns where the worst path starts or ends at a port or passes a
-  scan lockup latch. It is shown but not bounded. At the typical corner,
-  reading the second I/O library as well gave sign-off's worst setup slack
-  exactly, and the other corners were not tried that way.
 - The LVS netlist was linked, not run through LVS. The GDS was read back, not
   run through DRC again. Both are the files that sign-off checked.
 - The SPEF files are sign-off's extraction and carry its capacitance scale in

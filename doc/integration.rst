@@ -7,9 +7,8 @@ inside a ring of 64 pads, on a square die of 2,509.92 um with a core of
 three functional clocks that are asynchronous to each other, one chip reset and
 a scan shift mode. These notes give what a board or package designer needs. The
 behaviour at the pins is specified in the Lensing-PLR interface, and the
-clocking and floorplan in the Lensing-PLR plan. Figures come from the third
-whole sign-off (commit 5282d94, ``runs/signoff_third.rst``) until the release
-run replaces them.
+clocking and floorplan in the Lensing-PLR plan. Figures come from the release
+run of release 1.0 (commit e36d0d6, ``runs/signoff_release.rst``).
 
 Pads and supplies
 -----------------
@@ -136,17 +135,17 @@ Clocks
      - south slot 2
      - 30.075 ns (33.25 MHz)
      - forwarded by the ADC with the samples
-     - 1.385 ns mean
+     - 1.410 ns mean
    * - ``spi_sck``
      - north slot 5
      - 50 ns or more
      - host, runs only inside a frame
-     - 1.480 ns mean
+     - 1.505 ns mean
    * - ``scan_clk``
      - ``clk``
      - 40 ns (25 MHz)
      - tester, shift mode only
-     - 2.365 ns mean
+     - 2.389 ns mean
 
 We assume no phase relation between the three functional clocks, even though
 ``clk`` is four times the sample rate, and every crossing is synchronized
@@ -339,10 +338,11 @@ Power
 -----
 
 The sign-off run computed power at the typical corner (1.20 V, 25 C) from the
-activity of the testbench's workload run, 997.8 us of the peak workload (16
-channels, ungated, all-slot). The IR and electromigration record
-(``runs/ir_em.rst``) gives the same figures by unit, with drop maps of both
-rails.
+activity of the testbench's workload run between its marks of steady
+tracking (495,751 to 875,301 ns), which is the peak workload: 16 channels,
+ungated, every slot. Bring-up, programming and the final drain are left out.
+The IR and electromigration record (``runs/ir_em.rst``) gives the same
+figures by unit, with drop maps of both rails.
 
 .. list-table::
    :header-rows: 1
@@ -350,39 +350,63 @@ rails.
    * - Group
      - mW
    * - sequential
-     - 36.79
+     - 40.11
    * - clock
-     - 10.76
+     - 11.18
    * - combinational
-     - 9.48
+     - 11.12
    * - pad cells
-     - 0.17
+     - 0.13
    * - SRAMs
      - 0.01
    * - total
-     - 57.21
+     - 62.55
 
-That is 47.7 mA from VDD, about 8 mA a pad. At 1.25 times this load, the
-specification's case, the static drop is 0.477% on VDD and 0.444% on VSS
-against 2%, and the worst supply wire carries 26.9% of the technology LEF's DC
+That is 52.1 mA from VDD, about 9 mA a pad. At 1.25 times this load, the
+specification's case, the static drop is 0.516% on VDD and 0.479% on VSS
+against 2%, and the worst supply wire carries 29.9% of the technology LEF's DC
 limit (a Metal1 rail on VSS) against 60%. Leakage is 17.7 uW at 25 C. No
 figure is given at the slow corner or for IOVDD.
 
 Hand-off views
 --------------
 
-The views to be handed off are:
+``make handoff`` writes the views of the signed-off layout into
+``build/handoff`` after ``make signoff``, and reads each one back with an open
+tool. ``doc/handoff_views.rst`` gives how each is written and what the
+read-back showed.
 
-- GDS with seal ring and fill
-- LEF abstract
-- Liberty in ``func`` at the slow, typical and fast corners
-- Verilog netlist without physical cells (fill, tap, decap, antenna diodes),
-  with supply pins
-- SPEF at the slow, typical and fast corners
-- SDC for ``func`` and ``shift``
+.. list-table::
+   :header-rows: 1
 
-Their file names, and the result of reading each back into a tool, are added
-here once the Makefile builds them.
+   * - View
+     - Files
+     - Corners
+   * - GDS with seal ring and fill
+     - ``plr_chip.gds``
+     -
+   * - LEF abstract, bond pad pins on TopMetal2
+     - ``plr_chip.lef``
+     -
+   * - Liberty model, ``func``
+     - ``plr_chip_slow_1p08V_125C.lib``, ``plr_chip_typ_1p20V_25C.lib``,
+       ``plr_chip_fast_1p32V_m40C.lib``
+     - slow, typical, fast
+   * - netlist without fill, corner and bond pad cells
+     - ``plr_chip.v``
+     -
+   * - netlist with supply pins, for LVS
+     - ``plr_chip.pg.v``
+     -
+   * - SPEF, sign-off's extraction
+     - ``plr_chip_slow_1p08V_125C.spef`` and the same for the typical and
+       fast corners
+     - slow, typical, fast
+   * - SDC
+     - ``plr_chip_func.sdc``, ``plr_chip_shift.sdc``
+     - every corner
+
+The pin positions of every pad are in ``doc/pinout.rst``.
 
 What was checked
 ----------------
@@ -391,18 +415,18 @@ What was checked
    :header-rows: 1
 
    * - Check
-     - Result, third whole sign-off
+     - Result, release run
    * - setup, slow corner
-     - 0.997 ns in ``func``, 17.57 ns in ``shift``
+     - 0.997 ns in ``func``, 17.32 ns in ``shift``
    * - hold, every corner
      - 0.055 ns at the fast corner, both modes
    * - testbench, RTL and netlists
-     - 10 runs pass on the RTL and on the synthesized and final netlists,
+     - 11 runs pass on the RTL and on the synthesized and final netlists,
        these from four start states
    * - line and branch coverage
-     - 99.1%, 97.4%
+     - 99.5%, 98.2% with the ``saturate`` run (99.1%, 97.4% without)
    * - mutants caught
-     - 26 of 30, 16 of 20 in control logic
+     - 26 of 30, 17 of 20 in control logic
    * - equivalence
      - final netlist against the synthesized one, and that against the RTL,
        with ``scan_en`` at 0
@@ -484,7 +508,8 @@ Seven mutants survive, each a gap in the tests rather than in the design
      - record drop counter bit 15 stuck at 0
      - needs 32,768 dropped records
 
-A bench run added after the sign-off, ``restart``, catches survivor 104 of that
-run. The saturation of an accumulator over a whole 65,535-sample slot is not
-run at chip level (Lensing-PLR design review, row 14), because it needs about
-45,000 full-scale samples.
+The ``restart`` run catches survivor 104 of the third whole sign-off. The
+extra bench run ``saturate`` clips a prompt sum of an ungated hopping channel
+over 69,120 full-scale samples and compares the record with the reference
+model (``runs/tests_gaps.rst``). It clips upward only, so the negative limit
+of an accumulator is not reached at chip level.

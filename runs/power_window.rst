@@ -54,3 +54,8 @@ worst supply wires are Metal1 rails on the east side. The power check
 reports annotated activity on the pins it needs inside the window, and it
 notes that glitch power is left out, since the activity comes from a run
 without cell delays.
+
+The release run (``signoff_release.rst``, commit e36d0d6) read the window of
+the final testbench, 495,751 to 875,301 ns (379.6 us), and gave 62.55 mW
+with 100% of pins annotated, 0.413% on VDD and 0.383% on VSS, and 29.86% of
+the LEF limit on the worst supply wire (VSS Metal1).

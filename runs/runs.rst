@@ -146,3 +146,12 @@ Utilization is cell area over core area.
      - 0 (sign-off DRC 0)
      - 57.2%
      - ``signoff_third.rst``
+   * - release, clean build, power window
+     - GDS, sign-off
+     - 0.997
+     - 0
+     - 0.055
+     - 9
+     - 0 (sign-off DRC 0)
+     - 57.2%
+     - ``signoff_release.rst``

@@ -2,16 +2,18 @@ name,figure,value
 plr_chip,bench_channel_updates_per_sample,16
 plr_chip,bench_cycles_per_sample,4
 plr_chip,bench_nco_update_cycles,46
+plr_chip,bench_tracking_end_ns,875301
+plr_chip,bench_tracking_start_ns,495751
 plr_chip,cell_area_um2,1.36073e+06
 plr_chip,core_area_um2,3.18323e+06
 plr_chip,die_area_um2,6.2997e+06
 plr_chip,excepted_endpoints,819
 plr_chip,exceptions,18
-plr_chip,hold_slack_ns,0.055424
+plr_chip,hold_slack_ns,0.055426
 plr_chip,max_delays_ns,50.036
 plr_chip,period_ns,7.518
-plr_chip,power_mw,57.2094
-plr_chip,setup_slack_ns,0.996685
+plr_chip,power_mw,62.5488
+plr_chip,setup_slack_ns,0.996687
 plr_chip,synth_cells,50970
 plr_chip,timed_endpoints,69507
 plr_chip,wire_length_um,4.50593e+06
