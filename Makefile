@@ -16,12 +16,12 @@ include tools/tools.mk
 FLOW_COMMON := flow/common.tcl flow/settings.tcl $(LAYOUT_HOOKS) $(FUNC_SDC)
 FLOW_CORNERS := flow/corners.tcl $(SHIFT_SDC) $(FLOW_COMMON)
 
-.PHONY: all ci synth layout $(STAGES) gds equivalence signoff-design signoff-early signoff-quick check-floorplan check-floorplan-faults picture routed-picture signoff signoff-verdict $(addprefix signoff-release-,1.0 1.1) clean FORCE
+.PHONY: all ci synth layout $(STAGES) gds equivalence signoff-design signoff-early signoff-early-capture signoff-quick check-floorplan check-floorplan-faults picture routed-picture signoff signoff-verdict $(addprefix signoff-release-,1.0 1.1 1.2) clean FORCE
 .DELETE_ON_ERROR:
 
 all: signoff-design check-floorplan check-floorplan-faults signoff-early equivalence picture
 
-ci: signoff-design check-floorplan check-floorplan-faults signoff-early equivalence scan-shift four-state checks-faults
+ci: signoff-design check-floorplan check-floorplan-faults signoff-early signoff-early-capture equivalence scan-shift four-state checks-faults
 
 # Content hashes: each file is rewritten only when what its stage reads has changed
 # Synthesis takes only the file list from design.json, so the testbench's entries stay out of its hash.
@@ -123,6 +123,10 @@ signoff-design: $(BONDPAD_VIEWS)
 signoff-early: $(BUILD)/place/place.odb $(BONDPAD_VIEWS)
 	signoff run signoff/$(TOP).toml -D build=$(BUILD) --early $(BUILD)/place/placed.def --out $(SIGNOFF_OUT)/early
 
+# The capture mode's constraints on the same placement, through release 1.2's configuration
+signoff-early-capture: $(BUILD)/place/place.odb $(BONDPAD_VIEWS)
+	signoff run signoff/$(TOP)_eco2.toml -D build=$(BUILD) --early $(BUILD)/place/placed.def --out $(SIGNOFF_OUT)/early_eco2
+
 # Inputs by release, from scripts/checks.mk
 check-floorplan:
 	$(check_floorplan)
@@ -147,21 +151,28 @@ picture: runs/placed.png
 runs/placed.png: $(BUILD)/place/place.odb scripts/placed_picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/place/placed.def IMAGE=$@ openroad -no_init -exit scripts/placed_picture.tcl > $(BUILD)/place/picture.log 2>&1
 
-# Whole sign-off of both releases: the command in both modes at every corner, then the project's own checks on
+# Whole sign-off of every release: the command in each mode at every corner, then the project's own checks on
 # its results. Every check runs. The target fails unless each verdict is SIGNOFF PASS and each own check passes.
-# Release 1.0's run and release 1.1's go side by side under make -j.
+# The releases' runs go side by side under make -j.
 OWN_CHECKS := check-floorplan scan-shift four-state clock-tree supply-current
-SIGNOFF_RELEASES := 1.0 1.1
+SIGNOFF_RELEASES := 1.0 1.1 1.2
 SIGNOFF_CONFIG_1.0 := signoff/$(TOP).toml
 SIGNOFF_CONFIG_1.1 := signoff/$(TOP)_eco1.toml
+SIGNOFF_CONFIG_1.2 := signoff/$(TOP)_eco2.toml
 SIGNOFF_RUN_1.0 := full
 SIGNOFF_RUN_1.1 := eco1_full
+SIGNOFF_RUN_1.2 := eco2_full
 SIGNOFF_SUMMARY_1.0 := $(SIGNOFF_OUT)/summary.txt
 SIGNOFF_SUMMARY_1.1 := $(SIGNOFF_OUT)/eco1_summary.txt
+SIGNOFF_SUMMARY_1.2 := $(SIGNOFF_OUT)/eco2_summary.txt
+# Release 1.2 adds the capture simulation
+OWN_CHECKS_1.0 := $(OWN_CHECKS)
+OWN_CHECKS_1.1 := $(OWN_CHECKS)
+OWN_CHECKS_1.2 := $(OWN_CHECKS) capture-sim
 
 signoff: $(addprefix signoff-release-,$(SIGNOFF_RELEASES))
 	@status=0; for release in $(SIGNOFF_RELEASES); do \
-	    summary=$$(case $$release in 1.0) echo $(SIGNOFF_SUMMARY_1.0);; 1.1) echo $(SIGNOFF_SUMMARY_1.1);; esac); \
+	    summary=$$(case $$release in 1.0) echo $(SIGNOFF_SUMMARY_1.0);; 1.1) echo $(SIGNOFF_SUMMARY_1.1);; 1.2) echo $(SIGNOFF_SUMMARY_1.2);; esac); \
 	    echo "release $$release"; \
 	    $(MAKE) --no-print-directory signoff-verdict SIGNOFF_SUMMARY=$$summary || status=1; \
 	done; exit $$status
@@ -173,7 +184,7 @@ signoff-release-$(1):
 	@rm -f $(SIGNOFF_SUMMARY_$(1))
 	signoff run $(SIGNOFF_CONFIG_$(1)) -D build=$(BUILD) --record --out $(SIGNOFF_OUT)/$(SIGNOFF_RUN_$(1)) 2>&1 | tee $(SIGNOFF_OUT)/$(SIGNOFF_RUN_$(1)).txt
 	@echo "signoff: $$$$(tail -n 1 $(SIGNOFF_OUT)/$(SIGNOFF_RUN_$(1)).txt)" >> $(SIGNOFF_SUMMARY_$(1))
-	@for check in $(OWN_CHECKS); do \
+	@for check in $(OWN_CHECKS_$(1)); do \
 	    if $$(MAKE) --no-print-directory $$$$check RELEASE=$(1) > $(SIGNOFF_OUT)/$(SIGNOFF_RUN_$(1))_$$$$check.txt 2>&1; then result=PASS; else result=FAIL; fi; \
 	    echo "$$$$check: $$$$result" >> $(SIGNOFF_SUMMARY_$(1)); \
 	done
@@ -201,3 +212,6 @@ include eco/eco.mk
 
 # Release 1.1 sign-off inputs, named by the ECO's include
 signoff-release-1.1: $(ECO_FINAL).gds $(ECO)/design.json $(ECO)/synth/$(TOP).v $(BONDPAD_VIEWS)
+# Release 1.2 is release 1.1's layout with the capture mode, and its own bench list
+signoff-release-1.2: $(ECO_FINAL).gds $(ECO2)/design.json $(ECO)/synth/$(TOP).v $(BONDPAD_VIEWS)
+signoff-early-capture: $(ECO2)/design.json

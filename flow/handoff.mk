@@ -1,4 +1,5 @@
-# Hand-off views of the signed-off layouts, into $(BUILD)/handoff for release 1.0 and $(BUILD)/handoff_eco1 for 1.1
+# Hand-off views of the signed-off layouts, into $(BUILD)/handoff for release 1.0, $(BUILD)/handoff_eco1 for 1.1
+# and $(BUILD)/handoff_eco2 for 1.2, which is release 1.1's layout with the capture mode's constraints
 # The views are taken from the build as sign-off read it, so no rule here depends on a layout stage. A stage
 # that make saw as out of date would otherwise be rebuilt under a finished sign-off.
 
@@ -6,24 +7,30 @@
 ifeq ($(RELEASE),1.1)
 HANDOFF ?= $(BUILD)/handoff_eco1
 HANDOFF_FINAL ?= $(BUILD)/eco1/final/$(TOP)
+else ifeq ($(RELEASE),1.2)
+HANDOFF ?= $(BUILD)/handoff_eco2
+HANDOFF_FINAL ?= $(BUILD)/eco1/final/$(TOP)
+HANDOFF_MODES := func shift capture
 else
 HANDOFF ?= $(BUILD)/handoff
 HANDOFF_FINAL ?= $(FINAL)
 endif
 SIGNOFF_FULL ?= $(SIGNOFF_OUT)/full
+HANDOFF_MODES ?= func shift
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_ENV = BUILD=$(BUILD) NUM_THREADS=$(NUM_THREADS) HANDOFF=$(HANDOFF) FINAL=$(HANDOFF_FINAL) SIGNOFF_FULL=$(SIGNOFF_FULL) SDC=$(FUNC_SDC)
 
 HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib)
 HANDOFF_VIEWS := $(HANDOFF)/links.done $(HANDOFF)/$(TOP).lef $(HANDOFF_LIBS) $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).pg.v \
-	$(HANDOFF)/$(TOP)_func.sdc $(HANDOFF)/$(TOP)_shift.sdc
+	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(TOP)_$(mode).sdc)
 
 .PHONY: handoff handoff-release handoff-faults
 
-# Both releases side by side, each from its own sign-off run
+# Every release, each from its own sign-off run
 handoff:
 	$(MAKE) --no-print-directory handoff-release RELEASE=1.0
 	$(MAKE) --no-print-directory handoff-release RELEASE=1.1
+	$(MAKE) --no-print-directory handoff-release RELEASE=1.2
 
 handoff-release: $(HANDOFF)/readback.txt
 
@@ -61,7 +68,7 @@ $(HANDOFF)/$(TOP)_%.sdc: constraints/%.sdc $(HANDOFF)/inputs.sha256
 
 # Each view read back once by an open tool
 HANDOFF_READBACK = python3 scripts/handoff_readback.py --top $(TOP) --def $(HANDOFF_FINAL).def --signoff $(SIGNOFF_FULL) \
-	--threads $(NUM_THREADS) --bondpad-lib $(BUILD)/views/bondpad_70x70.lib --corners '$(HANDOFF_CORNERS)'
+	--threads $(NUM_THREADS) --bondpad-lib $(BUILD)/views/bondpad_70x70.lib --corners '$(HANDOFF_CORNERS)' --modes '$(HANDOFF_MODES)'
 $(HANDOFF)/readback.txt: $(HANDOFF_VIEWS) scripts/handoff_readback.py scripts/handoff_readback_timing.tcl scripts/handoff_readback_gds.py \
 	    scripts/handoff_readback_lef.tcl scripts/def_pads.py
 	$(HANDOFF_READBACK) --views $(HANDOFF) --work $(HANDOFF)/readback --out $@.new

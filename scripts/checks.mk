@@ -2,7 +2,8 @@
 include tools/checks_tools.mk
 
 # Inputs of each check, by release
-# RELEASE=1.1 reads the ECO's database, netlists and sign-off run. Any input can also be set on its own.
+# RELEASE=1.1 reads the ECO's database, netlists and sign-off run. Release 1.2 is that database with its own
+# sign-off run and bench list. Any input can also be set on its own.
 RELEASE ?= 1.0
 ifeq ($(RELEASE),1.0)
 SIGNOFF_FULL ?= $(SIGNOFF_OUT)/full
@@ -27,8 +28,19 @@ FOUR_STATE_DESIGN ?= $(BUILD)/eco1/design.json
 FOUR_STATE_NETLIST ?= $(BUILD)/eco1/synth/$(TOP).v
 ROUTED_DEF ?= $(BUILD)/eco1/final/$(TOP).def
 IR_EM_OUT ?= $(BUILD)/eco1/ir_em
+else ifeq ($(RELEASE),1.2)
+SIGNOFF_FULL ?= $(SIGNOFF_OUT)/eco2_full
+CHECKS_OUT ?= $(BUILD)/eco2/checks
+FLOORPLAN_DEF ?= $(BUILD)/eco1/final/$(TOP).def
+FLOORPLAN_SCAN_REPORT ?= $(BUILD)/eco1/final/scan_chains.rpt
+SCAN_NETLIST ?= $(BUILD)/eco1/final/$(TOP).v
+SCAN_REPORT ?= $(BUILD)/eco1/final/scan_chains.rpt
+FOUR_STATE_DESIGN ?= $(BUILD)/eco2/design.json
+FOUR_STATE_NETLIST ?= $(BUILD)/eco1/synth/$(TOP).v
+ROUTED_DEF ?= $(BUILD)/eco1/final/$(TOP).def
+IR_EM_OUT ?= $(BUILD)/eco2/ir_em
 else
-$(error RELEASE is 1.0 or 1.1, not '$(RELEASE)')
+$(error RELEASE is 1.0, 1.1 or 1.2, not '$(RELEASE)')
 endif
 FOUR_STATE_RTL ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(FOUR_STATE_DESIGN))
 ROUTED_SPEF ?= $(wildcard $(SIGNOFF_FULL)/parasitics/slow_1p08V_125C.spef)

@@ -56,8 +56,8 @@ def lines_with(text, prefix):
 
 
 # Planted faults: a damaged copy of one view
-def view_names(top, corners):
-    names = [f"{top}.gds", f"{top}.lef", f"{top}.v", f"{top}.pg.v", f"{top}_func.sdc", f"{top}_shift.sdc"]
+def view_names(top, corners, modes):
+    names = [f"{top}.gds", f"{top}.lef", f"{top}.v", f"{top}.pg.v"] + [f"{top}_{mode}.sdc" for mode in modes]
     return names + [f"{top}_{corner}.{kind}" for corner in corners for kind in ("lib", "spef")]
 
 
@@ -235,14 +235,14 @@ def timing_run(work, name, env):
     return run(["openroad", "-no_init", "-no_splash", "-exit", str(HERE / "handoff_readback_timing.tcl")], work / f"{name}.log", env)
 
 
-def check_netlists(views, work, top, corners, signoff, threads, bondpad_lib, ring):
+def check_netlists(views, work, top, corners, modes, signoff, threads, bondpad_lib, ring):
     report.append("Netlist, SPEF and SDC (OpenROAD), worst slack against sign-off's, ns")
     netlist = views / f"{top}.v"
     macros = sorted(set(re.findall(r"\b(RM_IHPSG13_\w+)\s", netlist.read_text()))) if netlist.exists() else []
     jobs = {}
-    with concurrent.futures.ThreadPoolExecutor(max_workers=3) as pool:
+    with concurrent.futures.ThreadPoolExecutor(max_workers=len(modes)) as pool:
         for corner in corners:
-            for mode in ("func", "shift"):
+            for mode in modes:
                 env = {"VIEW": "netlist", "TOP": top, "THREADS": str(threads), "LEFS": lef_files(macros),
                        "LIBS": corner_libraries(corner, macros),
                        "NETLIST": str(netlist), "SDC_FILE": str(views / f"{top}_{mode}.sdc"),
@@ -397,6 +397,7 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--bondpad-lib", required=True)
     parser.add_argument("--corners", required=True)
+    parser.add_argument("--modes", default="func shift", help="timing modes, each with its SDC view")
     parser.add_argument("--inject", help="plant a fault in a copy of one view")
     args = parser.parse_args()
 
@@ -405,24 +406,25 @@ def main():
     args.work.mkdir(parents=True)
     views = args.views
     if args.inject:
-        inject(args.inject, views, args.work, view_names(args.top, args.corners.split()))
+        inject(args.inject, views, args.work, view_names(args.top, args.corners.split(), args.modes.split()))
         views = args.work
 
     ring = def_pads.read(args.def_path)
     corners = args.corners.split()
+    modes = args.modes.split()
     report.append(f"Hand-off views in {args.views}, read back against {args.def_path} and {args.signoff}")
     summary = pathlib.Path(args.signoff) / "report.json"
     verdict = json.loads(summary.read_text()).get("verdict") if summary.exists() else None
     report.append(f"Sign-off run: verdict {verdict}")
     if verdict is None:
         fail(f"no sign-off verdict in {summary}")
-    for view in view_names(args.top, corners):
+    for view in view_names(args.top, corners, modes):
         if not (views / view).exists():
             fail(f"missing view {view}")
 
     check_gds(views, args.work, args.top, ring)
     check_lef(views, args.work, args.top, ring)
-    flat = check_netlists(views, args.work, args.top, corners, args.signoff, args.threads, args.bondpad_lib, ring)
+    flat = check_netlists(views, args.work, args.top, corners, modes, args.signoff, args.threads, args.bondpad_lib, ring)
     check_models(views, args.work, args.top, corners, args.signoff, args.threads, flat)
 
     report.append(f"HANDOFF READBACK {'FAIL' if failures else 'PASS'}: {len(failures)} failures")
