@@ -16,7 +16,7 @@ include tools/tools.mk
 FLOW_COMMON := flow/common.tcl flow/settings.tcl $(LAYOUT_HOOKS) $(FUNC_SDC)
 FLOW_CORNERS := flow/corners.tcl $(SHIFT_SDC) $(FLOW_COMMON)
 
-.PHONY: all ci synth layout $(STAGES) gds equivalence signoff-design signoff-early signoff-early-capture signoff-quick check-floorplan check-floorplan-faults picture routed-picture signoff signoff-verdict $(addprefix signoff-release-,1.0 1.1 1.2) clean FORCE
+.PHONY: all ci synth layout $(STAGES) gds equivalence signoff-design signoff-early signoff-early-capture signoff-quick capture-classes check-floorplan check-floorplan-faults picture routed-picture signoff signoff-verdict $(addprefix signoff-release-,1.0 1.1 1.2) clean FORCE
 .DELETE_ON_ERROR:
 
 all: signoff-design check-floorplan check-floorplan-faults signoff-early equivalence picture
@@ -146,6 +146,18 @@ routed-picture: runs/chip.png
 runs/chip.png runs/clock_tree.png &: $(BUILD)/finish/finish.odb scripts/chip_pictures.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(FINAL).def SDC=$(FUNC_SDC) SPEF=$(ROUTED_SPEF) OUT=runs \
 	    openroad -no_init -threads $(NUM_THREADS) -exit scripts/chip_pictures.tcl > $(BUILD)/final/picture.log 2>&1
+
+# Capture mode timing by check class and clock tree on release 1.2's layout, from its sign-off run's parasitics
+CAPTURE_CORNERS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+capture-classes:
+	@mkdir -p $(BUILD)/eco2/classes
+	@for entry in $(CAPTURE_CORNERS); do \
+	    corner=$${entry%%:*}; \
+	    DEF=$(BUILD)/eco1/final/$(TOP).def SPEF=$(SIGNOFF_OUT)/eco2_full/parasitics/$${entry#*:}.spef SDC=constraints/capture.sdc \
+	        CORNER=$$corner openroad -no_init -threads $(NUM_THREADS) -exit scripts/capture_classes.tcl > $(BUILD)/eco2/classes/$$corner.log 2>&1; \
+	    grep -q '^CAPTURE CLASSES DONE' $(BUILD)/eco2/classes/$$corner.log || { grep 'FAIL\|Error' $(BUILD)/eco2/classes/$$corner.log; exit 1; }; \
+	    grep -E '^(CORNER|TREE|CLASS|PAIR|UNTIMED)' $(BUILD)/eco2/classes/$$corner.log; \
+	done
 
 picture: runs/placed.png
 runs/placed.png: $(BUILD)/place/place.odb scripts/placed_picture.tcl

@@ -76,17 +76,26 @@ parser.add_argument("--before", required=True, help="sign-off run folder of the 
 parser.add_argument("--after", required=True, help="sign-off run folder of the second release")
 parser.add_argument("--supply", nargs=2, required=True, help="supply-current logs, first and second release")
 parser.add_argument("--clock-tree", nargs=2, required=True, help="clock-tree logs, first and second release")
-parser.add_argument("--eco-report", required=True, help="the ECO report")
+parser.add_argument("--eco-report", help="the ECO report, where the second release has an ECO stage")
+parser.add_argument("--modes", default="func shift", help="timing modes of the second release")
+parser.add_argument("--new-modes", default="", help="modes that only the second release has")
 parser.add_argument("--labels", nargs=2, default=["Release 1.0", "Release 1.1"])
 args = parser.parse_args()
 
 before, after = figures(args.before), figures(args.after)
 rows = []
-for mode in ("func", "shift"):
+new_modes = args.new_modes.split()
+for mode in args.modes.split():
     for label, corner in CORNERS:
         for check in ("setup", "hold"):
             name = f"{check}_slack_{mode}_{corner}_ns"
-            rows.append((f"{check} WNS, {mode}, {label}", f"{figure(before, name):.3f} ns", f"{figure(after, name):.3f} ns"))
+            if mode in new_modes:
+                if name in before:
+                    fail(f"{name} is in the first release, which should not time {mode}")
+                first = "not a mode"
+            else:
+                first = f"{figure(before, name):.3f} ns"
+            rows.append((f"{check} WNS, {mode}, {label}", first, f"{figure(after, name):.3f} ns"))
 rows.append(("power, typical corner, peak window", f"{figure(before, 'power_mw'):.2f} mW", f"{figure(after, 'power_mw'):.2f} mW"))
 for net in ("VDD", "VSS"):
     pct, mv = f"ir_drop_{net}_pct", f"ir_drop_{net}_mv"
@@ -103,10 +112,11 @@ rows.append(("synthesized cells", f"{figure(before, 'synth_cells'):,}", f"{figur
 rows.append(("registers", f"{figure(before, 'registers'):,}", f"{figure(after, 'registers'):,}"))
 rows.append(("cell area", f"{figure(before, 'cell_area_um2'):,.0f} um2", f"{figure(after, 'cell_area_um2'):,.0f} um2"))
 rows.append(("wire length", f"{figure(before, 'wire_length_um'):,.0f} um", f"{figure(after, 'wire_length_um'):,.0f} um"))
-counts = eco_counts(args.eco_report)
-for name in ("cells_added", "cells_removed", "cells_resized", "cells_moved", "nets_rerouted"):
-    ours = counts[name.replace("_", " ")]
-    rows.append((name.replace("_", " ") + ", sign-off (ECO report)", "", f"{figure(after, name)} ({ours})"))
+if args.eco_report:
+    counts = eco_counts(args.eco_report)
+    for name in ("cells_added", "cells_removed", "cells_resized", "cells_moved", "nets_rerouted"):
+        ours = counts[name.replace("_", " ")]
+        rows.append((name.replace("_", " ") + ", sign-off (ECO report)", "", f"{figure(after, name)} ({ours})"))
 
 print(".. list-table::\n   :header-rows: 1\n")
 print(f"   * - Figure\n     - {args.labels[0]}\n     - {args.labels[1]}")
