@@ -46,14 +46,14 @@ Clocks, modes and resets
      - SPI shift register and command, read port of the measurement FIFO
    * - ``scan_clk``
      - ``clk``
-     - 40 ns (25 MHz), shift mode only
+     - 40 ns (25 MHz), scan shift and capture only
      - every register
 
 The three functional clocks are asynchronous to each other. The core clock is
 four times the sample rate, but it comes from the ADC's reference along another
 path, so we assume no phase relation.
 
-There are two modes. In ``func`` both ``test_mode`` and ``scan_en`` are 0. In
+There are three modes. In ``func`` both ``test_mode`` and ``scan_en`` are 0. In
 ``shift`` both are 1, and the clock muxes (``plr_clock_mux``) inside
 ``plr_clk_rst`` feed ``clk`` into the sample and SPI trees (``smp_clk_g`` and
 ``spi_sck_g``), so all four chains shift on ``scan_clk``. Every clock gate is a
@@ -65,7 +65,9 @@ The four chains are stitched on the final placement, row by row in 40 um
 strips that alternate direction, so a hop is about 16 um (median) and scan
 wiring takes about 0.26 m. A lockup latch sits wherever a chain passes from
 one clock tree to another, and the sample and SPI registers ride in the
-middle of chains.
+middle of chains. In ``capture``, which release 1.2 adds, ``test_mode`` stays
+at 1 and ``scan_en`` is 0 for the one clock pulse that captures a scan
+pattern (Scan capture, below).
 
 Crossings
 ~~~~~~~~~
@@ -158,6 +160,60 @@ SRAM contents after a reset, because each loop-state entry and each
 accumulation entry has a valid bit in flip-flops and a channel's first update
 uses the host's initial values. The minimum length of each reset and the first
 access after it are given in the Lensing-PLR interface.
+
+Scan capture
+~~~~~~~~~~~~
+
+Releases 1.0 and 1.1 sign off ``func`` and ``shift`` only. Release 1.2 adds
+``capture``, the capture pulse of a stuck-at scan pattern. ``test_mode`` and
+``rst_n`` are held at 1 as in ``shift``, ``scan_en`` is 0, and the tester gives
+one pulse of ``scan_clk`` on the ``clk`` pin. Every domain is then clocked from
+``clk`` through its clock mux, so each path between the three functional trees
+is an ordinary single-clock path, and the clock gates follow their functional
+enables.
+
+The pulse keeps the shift period of 40 ns, so a pattern runs on one tester
+clock at one rate. The scan flops' functional data pins are already timed at
+that period in ``shift``, because their setup and hold checks carry no
+scan-enable condition. What ``capture`` adds is ``scan_en`` itself, the clock
+gates' functional enables and the paths that the case value of ``scan_en``
+switches off in ``shift``. Every port except ``scan_en`` keeps the budget of
+``shift``, which is 30% of the period (12 ns) each way, with the
+``sg13g2_IOPadOut16mA`` model as driver and 10 pF on every output.
+
+``scan_en`` cannot keep a clocked budget. With a minimum input delay of 0 it
+would need a hold delay of about the core tree's insertion delay at each of
+the 13,739 scan enables and 101 clock-gate test enables. It would also make
+every register a port register of one pad, to be held within the port skew
+window across three clock trees that stay as release 1.1 built them. Instead the
+tester moves ``scan_en`` only in a window that starts 12 ns after a rising
+edge of ``clk`` at the pad and ends 12 ns before the next, 30% of the period on
+each side. ``scan_en`` is then timed like ``rst_n`` in ``func``, as a bounded
+input. Its input delay is the port budget of 12 ns, and a maximum delay of
+24 ns from the clock edge, with the clock latency ignored, runs to every scan
+enable and clock-gate test enable (the ``SCE`` pins). That leaves 12 ns from
+the pad to the pin. There is no hold check, and the window gives both bounds:
+
+- A change at 28 ns, the latest in the window, reaches every enable by 40 ns,
+  the next edge at the pad. The clock's own insertion delay (mean 1.0 ns at
+  the fast corner to 2.5 ns at the slow corner) adds margin on top.
+- A change at 12 ns, the earliest, arrives long after the previous edge's
+  insertion delay plus hold time, at most 2.7 ns together, so a hold check
+  would add nothing.
+
+The protocol is given to the test engineer in the Lensing-PLR integration
+notes (Test mode and scan) and asserted in the capture simulation. In
+``capture`` the sign-off's crossing search finds one crossing, from
+``spi_cs_n``. It is a pattern input timed on ``scan_clk`` there, but it still
+reaches the two-flop SPI select synchronizer in ``clk``, so it has a crossing
+entry of its own.
+
+Timed on release 1.1's routed database before any fix, ``capture`` met at
+every corner and in every class of check (the run record of the first capture
+timing). The worst hold was 0.062 ns at the fast corner, on a scan path and
+the same as in ``shift``, and the worst setup 6.694 ns at the slow corner, on
+the ``scan_en`` bound. No cell was changed, so release 1.2 is release 1.1's
+layout with the third mode signed off.
 
 Units and pipeline
 ------------------
@@ -765,7 +821,8 @@ sign-off limit is 1.6% at the peak workload's measured power, which is 2% at
 Sign-off
 --------
 
-One level, ``plr_chip``, in modes ``func`` and ``shift``, at the kit's slow
+One level, ``plr_chip``, in modes ``func`` and ``shift``, and from release 1.2
+also ``capture``, at the kit's slow
 (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C, SRAM views at
 -55 C) corners, with extracted parasitics and 5% OCV. Setup is met at the slow
 corner and hold at every corner. Setup uncertainty is 3% of each period and
@@ -776,7 +833,7 @@ hold uncertainty 50 ps.
 
    * - Ports
      - Clock
-     - Budget in ``func``
+     - Budget, in ``func`` unless named
    * - ``smp_i*``, ``smp_q*``
      - ``smp_clk``
      - input delay 13.5 ns max, 0 min
@@ -795,6 +852,10 @@ hold uncertainty 50 ps.
    * - scan ports in ``shift``, any other port
      - its clock
      - 30% of the period each way, 10 pF
+   * - ``scan_en`` in ``capture``
+     - ``scan_clk``
+     - input delay 12 ns, then 12 ns from the pad to every ``SCE`` pin, no
+       hold check
 
 The output pads' own capacitance limit (2.1 pF at the slow corner) is below any
 board load, so their outside pins are held to the range of their Liberty tables
@@ -808,4 +869,7 @@ channel has taken its first loop update) and ``tracking_end_ns`` (the last sampl
 of the run, before the drain), and the power window should be set to that span.
 Utilization and the floorplan rules are held by the floorplan
 check, insertion delay and skew by the insertion delay script, and the scan
-chains by the scan shift simulation.
+chains by the scan shift simulation. From release 1.2 the capture simulation
+loads every chain with pseudorandom patterns, applies one capture pulse with
+the routed delays (SDF at the fast corner) and compares every flop with the
+RTL's next state from the same loaded state.
