@@ -10,7 +10,9 @@ behaviour at the pins is specified in the Lensing-PLR interface, and the
 clocking and floorplan in the Lensing-PLR plan. Figures come from the release
 run of release 1.0 (commit e36d0d6, ``runs/signoff_release.rst``). Release 1.1
 changes one performance counter by an ECO and nothing at the pins. Its figures
-are under Release 1.1 below.
+are under Release 1.1 below. Release 1.2 is release 1.1's layout with the scan
+capture pulse signed off as a third mode. Its figures are under Test mode and
+scan, and the lists of what was and was not checked are release 1.0's.
 
 Pads and supplies
 -----------------
@@ -266,11 +268,114 @@ more than 10 pF on an output needs its own check against those tables.
 Test mode and scan
 ------------------
 
-In shift, ``test_mode``, ``scan_en`` and ``rst_n`` are held at 1. The clock
-muxes then feed ``clk`` into the sample and SPI trees, every reset
-synchronizer is bypassed, every other reset is masked, and ``agc_gain``,
-``epoch``, ``spi_miso`` and ``irq`` hold their reset values. Every register is
-on one of four chains, which start and end on the ``clk`` tree.
+Every register is a scan flop on one of four chains, 13,739 flops in all.
+With ``test_mode`` at 1 the clock muxes feed ``clk`` into the sample and SPI
+trees, every reset synchronizer is bypassed, every reset except ``rst_n`` is
+masked, and ``agc_gain``, ``epoch``, ``spi_miso`` and ``irq`` hold their reset
+values. The chains start and end on the ``clk`` tree, and a lockup latch
+(``sg13g2_dllrq_1``) sits wherever a chain passes from one clock tree to
+another. Chains neither invert nor add a shift at a lockup latch, so a bit
+comes out at ``scan_out`` exactly as many edges after it went in as the chain
+has flops.
+
+A stuck-at pattern is a load, one capture pulse and an unload, all at 25 MHz
+on ``clk``. Releases 1.0 and 1.1 sign off the shift alone. Release 1.2 also
+signs off the capture pulse as the mode ``capture``, on release 1.1's layout
+with no cell changed.
+
+.. list-table:: Pins during a pattern
+   :header-rows: 1
+
+   * - Pins
+     - Load and unload
+     - Capture pulse
+   * - ``test_mode``, ``rst_n``
+     - 1
+     - 1
+   * - ``scan_en``
+     - 1
+     - 0
+   * - ``clk``
+     - 40 ns period
+     - one rising edge, 40 ns after the last load edge
+   * - ``scan_in[3:0]``
+     - chain data
+     - any value
+   * - ``smp_i``, ``smp_q``, ``spi_cs_n``, ``spi_mosi``
+     - any value
+     - the pattern's values
+   * - ``smp_clk``, ``spi_sck``
+     - not used, held low
+     - not used, held low
+   * - ``scan_out[3:0]``
+     - chain data
+     - each chain's last flop, once the edge has passed
+   * - ``agc_gain``, ``epoch``, ``spi_miso``, ``irq``
+     - reset values
+     - reset values
+
+Every input except ``scan_en`` may change from a rising edge of ``clk`` at its
+pad until 12 ns after it, and must then stay until the next rising edge.
+``scan_out`` is valid in the last 12 ns before each rising edge and holds until
+that edge. These are the budgets of ``shift`` (Port timing and board loads),
+and ``capture`` keeps them.
+
+``scan_en`` has a window of its own. It may change only between 12 ns and
+28 ns after a rising edge of ``clk`` at the pad. Sign-off holds its path from the
+pad to every scan enable and clock-gate test enable within 12 ns and makes no
+hold check, so a change outside the window could be taken at the nearer edge
+by some flops and not by others. The capture simulation asserts this window at
+the pads.
+
+One pattern runs as follows:
+
+#. Set ``test_mode``, ``rst_n`` and ``scan_en`` to 1 before the first edge of
+   ``clk``. ``test_mode`` and ``rst_n`` stay at 1 for the whole test.
+#. Load with 3,437 rising edges of ``clk``, one bit per chain at each edge.
+   Chain 2 is the longest, so chains 0 and 1 take two filler bits first and
+   chain 3 takes five. The first bit after the filler ends in the chain's
+   last flop.
+#. After the last load edge, set the functional inputs to the pattern's values
+   within 12 ns of that edge and take ``scan_en`` to 0 in its window.
+#. Give the capture edge 40 ns after the last load edge. Every flop takes its
+   functional input. A clock gate passes the edge only when its functional
+   enable is set, so a flop behind a closed gate keeps its loaded value.
+#. Take ``scan_en`` back to 1 in its window after the capture edge, and strobe
+   ``scan_out``, which now shows each chain's last flop, before the next edge.
+#. Unload with 3,437 rising edges, strobing ``scan_out`` before each of them.
+   The next pattern's load goes in at the same time.
+
+A pattern thus takes 3,438 clocks, 137.5 us. The capture mode was timed on
+release 1.1's routed database, which release 1.2 keeps, and met at every
+corner (``runs/capture_first.rst``):
+
+.. list-table:: Capture mode, worst slack (ns)
+   :header-rows: 1
+
+   * - Check
+     - Slow
+     - Typical
+     - Fast
+   * - setup, on the ``scan_en`` bound
+     - 6.694
+     - 8.635
+     - 9.759
+   * - hold, on a scan path as in ``shift``
+     - 0.229
+     - 0.127
+     - 0.062
+   * - hold, functional data
+     - 0.353
+     - 0.189
+     - 0.084
+   * - port skew over 126 port registers, against 1.2 ns
+     - 0.184
+     - 0.103
+     - 0.057
+
+The chains of release 1.2 are those of release 1.1, from the final layout's
+chain report. The first flop is the one that ``scan_in`` drives, and the last
+drives ``scan_out``. Names are under ``u_core``, without the cell suffix.
 
 .. list-table::
    :header-rows: 1
@@ -279,34 +384,93 @@ on one of four chains, which start and end on the ``clk`` tree.
      - In, out
      - Flops
      - Lockup latches
+     - First flop
+     - Last flop
    * - 0
      - ``scan_in[0]``, ``scan_out[0]``
      - 3,435
      - 2
+     - ``g_lane[2].u_lane.g_channel[1].accumulator_q[71]``
+     - ``g_lane[2].u_lane.g_channel[3].accumulator_q[106]``
    * - 1
      - ``scan_in[1]``, ``scan_out[1]``
      - 3,435
      - 2
+     - ``g_lane[2].u_lane.g_channel[2].accumulator_q[106]``
+     - ``g_lane[1].u_lane.g_channel[1].dump_data_q[129]``
    * - 2
      - ``scan_in[2]``, ``scan_out[2]``
-     - 3,435
+     - 3,437
      - 0
+     - ``g_lane[1].u_lane.g_channel[0].dump_data_q[129]``
+     - ``g_lane[2].u_lane.g_channel[1].carrier_freq_q[7]``
    * - 3
      - ``scan_in[3]``, ``scan_out[3]``
      - 3,432
      - 0
+     - ``g_lane[2].u_lane.g_channel[0].carrier_freq_q[7]``
+     - ``g_lane[3].u_lane.g_channel[3].carrier_freq_q[29]``
 
-A lockup latch (``sg13g2_dllrq_1``) sits wherever a chain passes from one clock
-tree to another. The chains shift at 25 MHz on ``clk``, 3,435 clocks to load
-or unload. The scan shift simulation shifted a walking one and a pseudorandom
-sequence through each chain and found each chain's length as listed
-(``runs/signoff_third.rst``, Project checks on the same layout).
+Chain 2 has two flops more than in release 1.0, from release 1.1's ECO. The
+scan shift simulation shifted a walking one and a pseudorandom
+sequence through each chain of release 1.1 and found each chain's length as
+listed (``runs/signoff_eco1.rst``, with the release 1.1 run's own checks).
 
-``scan_en`` is a constant in both signed-off modes (0 in ``func``, 1 in
-``shift``), so its own transitions are not timed. The tester must change it
-with ``clk`` stopped or with a long settling time before the next edge. A
-capture cycle (``scan_en`` at 0 with ``test_mode`` at 1) is not a signed-off
-mode, and no capture or at-speed pattern has been simulated.
+What a pattern cannot show
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every flop can be loaded and unloaded, but some logic is never exercised or
+observed by a pattern:
+
+- The SRAMs. They are on no chain, their BIST ports are tied off (SRAM test
+  pins, below), and a capture pulse may write them with pattern data.
+- ``agc_gain``, ``epoch``, ``spi_miso`` and ``irq``, which ``test_mode`` holds
+  at their reset values. Their output registers are on chains, but the gating
+  and the pads behind it are tested only in functional operation.
+- The resets. ``rst_n`` is held at 1 and every other reset is masked, so the
+  reset synchronizers, the asynchronous clears and the masking itself are not
+  exercised.
+- ``smp_clk`` and ``spi_sck``, whose clock mux inputs ``test_mode``
+  deselects.
+
+Some flops capture a value that no pattern can predict, and a tester must mask
+them at unload. The capture simulation counts and names them
+(``runs/capture_sim.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Next state depends on
+     - Flops
+   * - SRAM read data
+     - @@CAPTURE_UNCOMPARED_SRAM@@
+   * - a pin that the pattern does not drive
+     - @@CAPTURE_UNCOMPARED_PIN@@
+   * - a value that is unknown in the RTL
+     - @@CAPTURE_UNCOMPARED_UNKNOWN@@
+   * - total, not comparable
+     - @@CAPTURE_UNCOMPARED@@
+
+The capture simulation loads every chain of the routed netlist with
+pseudorandom patterns, applies one capture pulse with ``scan_en`` at 0 and the
+routed delays (SDF at the fast corner), unloads, and compares every flop with
+the RTL's next state from the same loaded state. A flop whose timing check
+fires at the capture edge, or that the netlist leaves unknown, counts as
+undecided and fails the run, as does any mismatch. In @@CAPTURE_PATTERNS@@
+patterns, @@CAPTURE_MATCHED@@ flops matched the RTL and the rest are those
+above.
+
+No ATPG, fault grading or at-speed pattern was run:
+
+- The flow has no ATPG tool for a design of this size, so there is no pattern
+  set and no fault coverage figure. A test program needs its patterns
+  generated from the hand-off netlist, with the flops above masked.
+- The capture simulation's pseudorandom patterns check the logic and timing of
+  the capture pulse. They do not grade faults.
+- At-speed (transition) patterns need a launch and capture pair at the
+  functional period of 7.518 ns, from the tester or from an on-chip clock
+  controller, and the design has no such controller. The capture mode is timed
+  at 40 ns only, and a faster capture pulse is not covered by sign-off.
 
 SRAM test pins
 --------------
