@@ -251,3 +251,75 @@ a side need a 1,920 um die against about 2,290 um), the pad counts (37 signal,
 edge 13 at the latest), the lane's four-stage read-modify-write without a
 bypass, and the grid's current density (about 3 mA in a TopMetal1 strap
 against at least 19.8 mA allowed).
+
+Scan capture (release 1.2)
+--------------------------
+
+Release 1.2 adds the scan capture mode (Lensing-PLR plan, Scan capture) on
+release 1.1's routed database. Its plan was reviewed in the same way, from the
+requirements, the plan's scan capture section, the locked limits and the
+signed-off chip's constraints, scan scripts and run records. Four cases
+failed, two of them serious.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 36 12
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 29
+     - The planned capture check aimed at hold between the three clock trees,
+       which ``shift`` already times, because the scan flops' data-pin checks
+       carry no scan-enable condition (release 1.1 has 0.062 ns of hold slack
+       at the fast corner in ``shift``). The new risk, ``scan_en`` into 13,739
+       scan enables and 101 clock-gate test enables, was missed. The flow
+       leaves the hold of ``scan_en`` untimed, and timed at a pin-edge budget
+       it once drew 612 hold buffers.
+       A clocked ``scan_en`` with a minimum input delay of 0 would need a
+       delay of about the core tree's insertion at each of those pins, and
+       would make every register a port register of one pad, across three
+       clock trees that can no longer change.
+     - serious
+     - In ``capture``, ``scan_en`` is a bounded test input. Its path from the
+       pad to every scan enable and clock-gate test enable is held to 12 ns,
+       with clock latency ignored and no hold check, because the tester
+       changes it only between 12 ns after one edge of ``clk`` and 12 ns
+       before the next. The protocol is in the Lensing-PLR integration notes
+       (Test mode and scan) and asserted in the capture simulation. A repair
+       would load all three modes, and none was needed.
+     - first capture timing (runs/capture_first.rst, by class), sign-off of
+       ``plr_chip_eco2`` in ``capture``
+   * - 30
+     - A capture simulation without delays races. A register clocked through
+       the sample or SPI clock mux takes the new or the old value of a
+       core-tree launch depending on how many cells each side passes, so a
+       comparison with the RTL can fail falsely or pass without meaning.
+     - serious
+     - The capture pulse runs with the routed delays (SDF at the fast corner).
+       A flop whose timing check fires at the capture edge, or that is left
+       unknown, counts as undecided and fails the run.
+     - capture simulation (runs/capture_sim.rst), with its run that fails on
+       a broken netlist
+   * - 31
+     - ``shift`` has no crossing to search, since it only shifts chains, so
+       the crossing entries were written for ``func``. With ``scan_en`` free,
+       ``capture`` is searched too, and every entry without a mode list would
+       apply to it with a reason written for another mode.
+     - minor
+     - ``capture`` gets crossing entries of its own, each with its reason.
+       The search finds one crossing, ``spi_cs_n`` into the SPI select
+       synchronizer in ``clk``, which has a ``capture`` entry.
+     - sign-off of ``plr_chip_eco2``, crossings check
+   * - 32
+     - The capture limits are optional, so that releases 1.0 and 1.1 are
+       unaffected. A release 1.2 configuration that left the capture mode out
+       would pass with ``func`` and ``shift`` alone.
+     - minor
+     - Release 1.2 has its own locked limits with a goal on the capture
+       mode's setup slack at the slow corner
+       (``setup_slack_capture_slow_1p08V_125C_ns`` at least 0), which fails
+       where no capture mode is timed.
+     - sign-off of ``plr_chip_eco2``, goals check
