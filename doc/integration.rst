@@ -321,11 +321,11 @@ that edge. These are the budgets of ``shift`` (Port timing and board loads),
 and ``capture`` keeps them.
 
 ``scan_en`` has a window of its own. It may change only between 12 ns and
-28 ns after a rising edge of ``clk`` at the pad. Sign-off holds its path from the
-pad to every scan enable and clock-gate test enable within 12 ns and makes no
-hold check, so a change outside the window could be taken at the nearer edge
-by some flops and not by others. The capture simulation asserts this window at
-the pads.
+28 ns after a rising edge of ``clk`` at the pad. Sign-off holds its path from
+the pad to every scan enable and clock-gate test enable within 12 ns and makes
+no hold check, so a change outside the window could be taken at the nearer
+edge by some flops and not by others. The capture simulation asserts this
+window at the pads.
 
 One pattern runs as follows:
 

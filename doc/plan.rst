@@ -167,10 +167,10 @@ Scan capture
 Releases 1.0 and 1.1 sign off ``func`` and ``shift`` only. Release 1.2 adds
 ``capture``, the capture pulse of a stuck-at scan pattern. ``test_mode`` and
 ``rst_n`` are held at 1 as in ``shift``, ``scan_en`` is 0, and the tester gives
-one pulse of ``scan_clk`` on the ``clk`` pin. Every domain is then clocked from
-``clk`` through its clock mux, so each path between the three functional trees
-is an ordinary single-clock path, and the clock gates follow their functional
-enables.
+one pulse of ``scan_clk`` on the ``clk`` pin. The sample and SPI domains are
+clocked from ``clk`` through their clock muxes, so each path between the three
+functional trees is an ordinary single-clock path, and the clock gates follow
+their functional enables.
 
 The pulse keeps the shift period of 40 ns, so a pattern runs on one tester
 clock at one rate. The scan flops' functional data pins are already timed at
@@ -185,10 +185,10 @@ switches off in ``shift``. Every port except ``scan_en`` keeps the budget of
 would need a hold delay of about the core tree's insertion delay at each of
 the 13,739 scan enables and 101 clock-gate test enables. It would also make
 every register a port register of one pad, to be held within the port skew
-window across three clock trees that stay as release 1.1 built them. Instead the
-tester moves ``scan_en`` only in a window that starts 12 ns after a rising
-edge of ``clk`` at the pad and ends 12 ns before the next, 30% of the period on
-each side. ``scan_en`` is then timed like ``rst_n`` in ``func``, as a bounded
+window across three clock trees that stay as release 1.1 built them. Instead
+the tester moves ``scan_en`` only in a window that starts 12 ns after a rising
+edge of ``clk`` at the pad and ends 12 ns before the next, 30% of the period
+on each side. ``scan_en`` is then timed like ``rst_n`` in ``func``, as a bounded
 input. Its input delay is the port budget of 12 ns, and a maximum delay of
 24 ns from the clock edge, with the clock latency ignored, runs to every scan
 enable and clock-gate test enable (the ``SCE`` pins). That leaves 12 ns from
