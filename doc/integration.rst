@@ -5,7 +5,7 @@ Lensing-PLR integration notes
 inside a ring of 64 pads, on a square die of 2,509.92 um with a core of
 1,784.16 um. It has one core supply at 1.2 V and one I/O supply for the pads,
 three functional clocks that are asynchronous to each other, one chip reset and
-a scan shift mode. These notes give what a board or package designer needs. The
+full scan. These notes give what a board or package designer needs. The
 behaviour at the pins is specified in the Lensing-PLR interface, and the
 clocking and floorplan in the Lensing-PLR plan. Figures come from the release
 run of release 1.0 (commit e36d0d6, ``runs/signoff_release.rst``). Release 1.1
@@ -113,7 +113,8 @@ Pins
    * - ``test_mode``, ``scan_en``
      - in
      - static, ``clk``
-     - 0 in functional operation, 1 in scan shift
+     - 0 in functional operation. In test, ``test_mode`` 1, and ``scan_en`` 1 to
+       shift and 0 for the capture pulse
    * - ``scan_in[3:0]``, ``scan_out[3:0]``
      - in, out
      - ``clk``
@@ -148,7 +149,7 @@ Clocks
    * - ``scan_clk``
      - ``clk``
      - 40 ns (25 MHz)
-     - tester, shift mode only
+     - tester, scan shift and capture
      - 2.389 ns mean
 
 We assume no phase relation between the three functional clocks, even though

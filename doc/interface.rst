@@ -65,11 +65,11 @@ Pins
    * - ``test_mode``
      - in
      - static
-     - 1 in scan shift only
+     - 1 in scan test only
    * - ``scan_en``
      - in
      - ``clk``
-     - scan shift enable, 1 in scan shift only
+     - scan shift enable, 1 to shift and 0 for a capture pulse, in scan test only
    * - ``scan_in[3:0]``
      - in
      - ``clk``
