@@ -227,3 +227,9 @@ signoff-release-1.1: $(ECO_FINAL).gds $(ECO)/design.json $(ECO)/synth/$(TOP).v $
 # Release 1.2 is release 1.1's layout with the capture mode, and its own bench list
 signoff-release-1.2: $(ECO_FINAL).gds $(ECO2)/design.json $(ECO)/synth/$(TOP).v $(BONDPAD_VIEWS)
 signoff-early-capture: $(ECO2)/design.json
+
+# In a whole make signoff, release 1.0's run waits for the ECO's GDS, so that no sign-off run shares the machine
+# with the two fills of a GDS (about 18 GB each). The three runs then go side by side.
+ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+signoff-release-1.0: | $(ECO_FINAL).gds
+endif
