@@ -1,4 +1,4 @@
-# The project's own checks: scan shift, four-state reset, clock tree, supply current, the IR and EM record, and the SRAMs' power
+# The project's own checks: scan shift, scan capture, four-state reset, clock tree, supply current, the IR and EM record, and the SRAMs' power
 include tools/checks_tools.mk
 
 # Inputs of each check, by release
@@ -40,7 +40,7 @@ SRAM_CASES = tests/cases/sram_access
 # Power window of the release run's workload, as its power check read it
 SRAM_WINDOW ?= 495751 875301
 
-.PHONY: checks checks-faults scan-shift four-state clock-tree supply-current ir-em-report sram-power
+.PHONY: checks checks-faults scan-shift four-state clock-tree supply-current ir-em-report sram-power capture-sim capture-sim-faults
 
 checks: scan-shift four-state clock-tree supply-current
 
@@ -116,4 +116,40 @@ checks-faults: $(BUILD)/place/place.odb $(BUILD)/synth/$(TOP).v
 	    || { echo "signoff-verdict fails on its good case"; exit 1; }
 	@for case in open own_check_failed empty; do \
 	    $(call expect_failure,$(MAKE) --no-print-directory signoff-verdict SIGNOFF_SUMMARY=tests/cases/signoff_summary/$$case.txt,verdict_$$case); \
+	done
+# Scan capture with routed delays at the fast corner, every flop against the RTL's next state
+# Release 1.2 is expected to be release 1.1's routed database, so its inputs default to the ECO's folder and
+# sign-off run until the release has inputs of its own. The design list names patched files under build/,
+# which are read from CAPTURE_BUILD.
+CAPTURE_NETLIST ?= $(BUILD)/eco1/final/$(TOP).v
+CAPTURE_DEF ?= $(BUILD)/eco1/final/$(TOP).def
+CAPTURE_SPEF ?= $(SIGNOFF_OUT)/eco1_full/parasitics/fast_1p32V_m40C.spef
+CAPTURE_SCAN_REPORT ?= $(BUILD)/eco1/final/scan_chains.rpt
+CAPTURE_DESIGN ?= $(BUILD)/eco1/design.json
+CAPTURE_BUILD ?= $(BUILD)
+CAPTURE_SDC ?= constraints/capture.sdc
+CAPTURE_OUT ?= $(CHECKS_OUT)/capture_sim
+CAPTURE_PATTERNS ?= 16
+CAPTURE_SEED ?= 1
+# The list of flops whose RTL next state was unknown, for a run record
+CAPTURE_UNCOMPARED ?=
+
+capture_sdf = mkdir -p $(dir $(1)) && DEF=$(CAPTURE_DEF) SPEF=$(CAPTURE_SPEF) SDC=$(CAPTURE_SDC) SDF=$(1) \
+	openroad -no_init -threads $(NUM_THREADS) -exit scripts/capture_sdf.tcl > $(1).log 2>&1 \
+	|| { grep -h 'CAPTURE SIM FAIL' $(1).log || echo "CAPTURE SIM FAIL: no SDF written, see $(1).log"; exit 1; }
+capture_sim = python3 scripts/capture_sim.py --netlist $(CAPTURE_NETLIST) --report $(CAPTURE_SCAN_REPORT) \
+	--design $(CAPTURE_DESIGN) --build $(CAPTURE_BUILD) --sdf $(CAPTURE_OUT)/$(TOP)_fast.sdf --seed $(CAPTURE_SEED) \
+	--jobs $(NUM_THREADS) --simulator '$(capture_simulator)'
+
+capture-sim:
+	@$(call capture_sdf,$(CAPTURE_OUT)/$(TOP)_fast.sdf)
+	$(capture_sim) --patterns $(CAPTURE_PATTERNS) --out $(CAPTURE_OUT)/run $(if $(CAPTURE_UNCOMPARED),--uncompared $(CAPTURE_UNCOMPARED))
+
+# A chain link cut, a flop's functional input tied low, and scan_en moved inside the tester's margin, each with
+# one pattern a run
+capture-sim-faults:
+	@mkdir -p $(CHECKS_OUT)/faults
+	@$(call capture_sdf,$(CAPTURE_OUT)/$(TOP)_fast.sdf)
+	@for fault in link data protocol; do \
+	    $(call expect_failure,$(capture_sim) --patterns $(NUM_THREADS) --out $(CAPTURE_OUT)/fault_$$fault --fault $$fault,capture_$$fault); \
 	done
