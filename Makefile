@@ -177,10 +177,10 @@ SIGNOFF_RUN_1.2 := eco2_full
 SIGNOFF_SUMMARY_1.0 := $(SIGNOFF_OUT)/summary.txt
 SIGNOFF_SUMMARY_1.1 := $(SIGNOFF_OUT)/eco1_summary.txt
 SIGNOFF_SUMMARY_1.2 := $(SIGNOFF_OUT)/eco2_summary.txt
-# Release 1.2 adds the capture simulation
+# Release 1.2 adds the capture simulation, and its planted faults
 OWN_CHECKS_1.0 := $(OWN_CHECKS)
 OWN_CHECKS_1.1 := $(OWN_CHECKS)
-OWN_CHECKS_1.2 := $(OWN_CHECKS) capture-sim
+OWN_CHECKS_1.2 := $(OWN_CHECKS) capture-sim capture-sim-faults
 
 signoff: $(addprefix signoff-release-,$(SIGNOFF_RELEASES))
 	@status=0; for release in $(SIGNOFF_RELEASES); do \

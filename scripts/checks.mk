@@ -130,14 +130,13 @@ checks-faults: $(BUILD)/place/place.odb $(BUILD)/synth/$(TOP).v
 	    $(call expect_failure,$(MAKE) --no-print-directory signoff-verdict SIGNOFF_SUMMARY=tests/cases/signoff_summary/$$case.txt,verdict_$$case); \
 	done
 # Scan capture with routed delays at the fast corner, every flop against the RTL's next state
-# Release 1.2 is expected to be release 1.1's routed database, so its inputs default to the ECO's folder and
-# sign-off run until the release has inputs of its own. The design list names patched files under build/,
-# which are read from CAPTURE_BUILD.
-CAPTURE_NETLIST ?= $(BUILD)/eco1/final/$(TOP).v
-CAPTURE_DEF ?= $(BUILD)/eco1/final/$(TOP).def
-CAPTURE_SPEF ?= $(SIGNOFF_OUT)/eco1_full/parasitics/fast_1p32V_m40C.spef
-CAPTURE_SCAN_REPORT ?= $(BUILD)/eco1/final/scan_chains.rpt
-CAPTURE_DESIGN ?= $(BUILD)/eco1/design.json
+# The routed files of the release, the fast corner's parasitics of its sign-off run, and its design list, whose
+# patched files under build/ are read from CAPTURE_BUILD. Only release 1.2 signs off the capture mode.
+CAPTURE_NETLIST ?= $(dir $(ROUTED_DEF))$(TOP).v
+CAPTURE_DEF ?= $(ROUTED_DEF)
+CAPTURE_SPEF ?= $(SIGNOFF_FULL)/parasitics/fast_1p32V_m40C.spef
+CAPTURE_SCAN_REPORT ?= $(dir $(ROUTED_DEF))scan_chains.rpt
+CAPTURE_DESIGN ?= $(FOUR_STATE_DESIGN)
 CAPTURE_BUILD ?= $(BUILD)
 CAPTURE_SDC ?= constraints/capture.sdc
 CAPTURE_OUT ?= $(CHECKS_OUT)/capture_sim
