@@ -194,3 +194,156 @@ Open
 * The power window was not tried with the power check.
 * The saturate run is not part of the bench check, since it is an extra bench
   entry, and it adds about 20 s to every mutant's runs.
+
+Mutant survivor 103 of release 1.1
+----------------------------------
+
+Release 1.1's mutant check left one new survivor in control logic, 103:
+``smp_valid`` stuck at 0 in the term ``smp_valid && start[j]`` of ``kill`` in
+lane 0 (``rtl/plr_lane.sv`` line 492), for lane position 1 alone, which is
+channel 1. Release 1.0 caught it only through the old ``PERF_LOOP_LAT``
+counter. We traced it through release 1.1's RTL, ran both designs side by
+side, and tried to prove it equivalent at the pins. No pin shows it in any
+run, and the reasoning below says that none can, but the proof did not finish,
+so no test was built and the survivor stays listed.
+
+What the term does
+~~~~~~~~~~~~~~~~~~
+
+A start discards the channel's dump of the sample before, which may still be
+in the lane pipeline. Lane position ``j`` writes its dump ``j + 3`` cycles after
+its sample's pop, and the start arrives with the next pop. For position 1 the
+two meet only when the pops are exactly four cycles apart. The term then stops
+the dump write in the pop cycle itself, and ``start_block`` covers only the
+cycle after it, in which position 1 never writes. So the mutant acts only when
+channel 1 is started at an epoch start, its eighth dump fell in the last sample
+of the epoch, and the next pop came four cycles later.
+
+With the mutant, the discarded dump is written into channel 1's dump register
+and ``dump_done[1]`` pulses. ``dump_pending[1]`` is still cleared in the same
+cycle, because the start's clear has priority over the write, so nothing
+reaches the accumulation memory, and the register is overwritten by the
+channel's next dump before that dump is pending. Lane position 0 behaves this
+way in the unmutated RTL at every start, since its discarded dump is always
+written one cycle before the pop.
+
+After the fix, the only reader of ``dump_done`` is ``dump_age`` in
+``u_core.u_loop.u_latency``, which reloads only when its count is 4 or more.
+
+* If a channel in lane position 0 dumped in the same sample, the count was
+  reloaded a cycle earlier and the extra pulse is ignored.
+* If a channel in position 2 or 3 dumped, the extra pulse reloads the count a
+  cycle or two early, to the value that the count reaches anyway, so the two
+  counts are equal from that channel's pulse on.
+* If channel 1 was the only channel to dump, the two counts differ for up to
+  five cycles and then both stand at 7. No eighth dump is then pending in any
+  lane or in the accumulation manager, so no channel becomes ready in those
+  cycles, and the next dump of any channel is more than 500 samples later.
+
+In release 1.0 the counter followed the lowest channel that dumped, so the
+extra pulse made it follow channel 1, and the start dropped it.
+
+Lockstep runs
+~~~~~~~~~~~~~
+
+``scripts/mutant_lockstep.sh`` builds the testbench with a second chip
+instance whose lane file carries the mutant, compares every output pin at
+every clock edge, and counts the cycles in which ``dump_done`` or ``dump_age``
+differ between the two. It runs release 1.1's twelve bench runs and
+``saturate`` with two seeds each, and five variants of the ``restart`` case
+(``scripts/mutant_lockstep_cases.py``) with channel 1 started alone or beside
+other lane positions. Run from this branch with
+``BUILD=/var/cache/plr/surv scripts/mutant_lockstep.sh WORK 103``, 5 min 26 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Runs (two seeds each)
+     - Pin differences
+     - ``dump_done`` differences
+     - ``dump_age`` differing cycles
+     - Channel ready in them
+   * - the other 11 bench runs and ``saturate``
+     - 0
+     - 0
+     - 0
+     - 0
+   * - ``restart`` (channels 1 and 5)
+     - 0
+     - 1
+     - 0
+     - 0
+   * - channel 1 alone
+     - 0
+     - 1
+     - 5
+     - 0
+   * - channels 1, 2 and 3
+     - 0
+     - 1
+     - 1
+     - 0
+   * - channels 1 and 3
+     - 0
+     - 1
+     - 2
+     - 0
+   * - channels 0 to 3, and channels 1 to 3 of three lanes
+     - 0
+     - 1
+     - 0
+     - 0
+
+The variant with channel 1 alone ends ``BENCH FAIL`` because the ``restart``
+run's own check expects channel 5's update. That check reads the first
+instance only, and the pin comparison still holds. With the planted edit
+(lane position 2's ``kill`` removed, ``WORK planted``) the script exits 1.
+``spi_miso`` differed at 3,285 and 3,289 compared edges of ``settings`` and
+at 81 of the three-lane variant, where a discarded dump reached the memory and
+the host read different records.
+
+Equivalence
+~~~~~~~~~~~
+
+``tools/mutant_equiv.sh`` asks the equivalence checker whether release 1.1's
+RTL, and then the mutated RTL, behave like release 1.1's synthesized netlist
+at every pin from the chip reset, with ``test_mode`` and ``scan_en`` held at 0
+and registers free to differ. The unmutated RTL passed in 17.5 s, which shows
+that the job itself can prove. The mutated RTL gave no answer twice. A first
+run by hand, with the same job but registers that no reset sets held fixed,
+stopped at 1,357 s of a 1,800 s budget. The script's run, which leaves those
+registers free after the reset as the first run's diagnosis proposed, stopped
+at 1,688 s of 2,400 s (28 min of wall time on four threads). Both ended with no
+relation found between the registers and no run that tells the designs apart.
+
+Because the two ``dump_age`` counts differ in reachable states, no pairing of
+registers can prove it. The relation would have to tie the two counts to the
+lanes' pipeline stages and the pending dumps, as in the reasoning above, and
+we did not write it as a hint. Without it the result is undecided, which is no
+proof.
+
+Bench
+~~~~~
+
+No test was added, so there is no second testbench patch. Release 1.2's
+design list (``make eco2-rtl``, ``eco/eco2.mk``) holds release 1.1's patched
+RTL and a testbench copy with ``eco/tb.patch`` alone, and release 1.1's twelve
+runs. ``signoff run signoff/plr_chip_eco2.toml --only design,bench`` on that
+list, at commit 0d9b4e7 with ``-D build=/var/cache/plr/surv``, passed: 12 runs
+in 41.6 s with no time note, 4.0 cycles per sample, 16 channel updates per
+sample and 46 cycles from dump to NCO update. The twelve runs' own wall times,
+from the simulator's closing lines in their logs, add up to 23.1 s. The
+check's 41.6 s also holds the bench's build.
+The mutant check was not run again, since the bench is release 1.1's.
+
+Still open
+~~~~~~~~~~
+
+* Mutant 103 is not proved equivalent and stays a survivor. The mutant check
+  remains at 16 of 20 in control logic.
+* At the pins both terms of lane position 1's ``kill`` are redundant after the
+  fix, by the reasoning above. Removing them is an RTL change, which the ECO
+  rules leave out of release 1.2.
+* A proof would need an invariant over the lanes' pipeline stages, the
+  accumulation manager's pending dumps and the two ``dump_age`` counts, given
+  to the equivalence checker as a hint or to a model checker.
