@@ -322,6 +322,92 @@ lanes' pipeline stages and the pending dumps, as in the reasoning above, and
 we did not write it as a hint. Without it the result is undecided, which is no
 proof.
 
+Proof with Yosys and ABC
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tools/mutant_proof.sh`` compares the two RTLs directly, without the netlist
+between them. Yosys reads release 1.1's patched RTL and the mutated copy, each
+flattened, and then pairs every named signal of the mutant
+with the release's signal of the same name. The release's signal drives the
+logic of both designs, and the pair becomes an assertion. Each pair of
+registers is merged into one, with the assertion moved to the register's
+inputs. The 25 signals that the mutant changes are left unpaired, so both
+designs keep their own copies: lane 0's ``kill``, ``dump_write`` and
+``dump_done``, channel 1's dump register, tag and clock gate, the dump buses
+into the accumulation manager and the loop, and ``dump_age``, ``dump_position``
+and ``ready_count`` of the latency counter. If every assertion holds in every
+reachable state of this merged model, the two designs are equal at every
+paired signal and at every pin.
+
+The model is built as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Model
+   * - ``clk``, ``smp_clk``, ``spi_sck``
+     - free inputs, sampled in one global step, so any order of edges is
+       covered
+   * - ``rst_n``
+     - held low from the start to the first rising ``clk`` edge, never again
+   * - ``test_mode``, ``scan_en``
+     - 0
+   * - SRAM macros
+     - cut out: outputs are inputs shared by both designs, and every input
+       pin is a paired signal
+   * - sample buffer (``u_sample_if.entry``, 8 by 12 bits, no reset)
+     - cut out the same way: the stored word is a shared input, and the word
+       and clock written to it are paired signals
+   * - clock gate latches and the global step's own registers
+     - start at 0; the latches are open before the core reset ends
+   * - ``x`` in the RTL
+     - 0 in both designs
+
+After structural hashing in ABC, 255 assertions are left. Each is then proved
+on its own by property-directed reachability, and the ones left over together
+under gate-level abstraction.
+
+The result is undecided, so mutant 103 is still not proved equivalent. Run
+from this branch with ``BUILD=/var/cache/plr/main tools/mutant_proof.sh
+/var/cache/plr/proof/final2 3 240 60`` (14 min 26 s on three threads, peak
+1.1 GB, exit 2), 251 of the 255 assertions were proved, and the four left are
+the next value of bits 0 to 3 of the latency counter's ``count``::
+
+  undecided 166 $procmux$6572_Y_gold [0] $procmux$20535_Y_gate [0]
+  undecided 167 $procmux$6572_Y_gold [1] $procmux$20535_Y_gate [1]
+  undecided 168 $procmux$6572_Y_gold [2] $procmux$20535_Y_gate [2]
+  undecided 169 $procmux$6572_Y_gold [3] $procmux$20535_Y_gate [3]
+  GLA reached timeout 240 sec in frame 131 with a 3-stable abstraction.    Time =   240.76 sec
+  Output 0 of miter "paired" was asserted in frame 184.  Time =   121.65 sec
+  mutant_proof: a run of the abstraction breaks an assertion, not yet replayed on the designs
+  mutant_proof: undecided
+
+The pins and the macro input pins were equal by structure once the pairs were
+merged, so none of them is among the 255. The 251 proved include the gated
+clocks (99 assertions), two signals that Yosys named itself, the next value of
+lane 0's ``dump_pending`` (assertions 0 and 1, bits 2 and 1) and the
+accumulation manager's chosen dump data and tag (148 assertions). PDR proved
+each of the 148 in 0.1 s to 43 s (median 0.6 s), so the relation between
+channel 1's pending flag and its dump register needed no hint. The four left
+are the value that ``count`` takes from ``ready_count`` when a channel's epoch
+completes with the loop processor idle, so what stays open is exactly the
+claim above that the two ``dump_age`` counts agree whenever a channel becomes
+ready. On the AIGER file of an earlier run of the same flow, run by hand, PDR
+alone on the first of the four ran 1,275 s to frame 24 with no answer before
+it was stopped, and gate-level abstraction of the four together ran 135 steps
+of the global clock with no failing run and an abstraction of 938 registers,
+then stopped at its 900 s budget. A bounded search of 135 steps covers at most
+67 cycles of ``clk``, far fewer than the 500 samples between dumps. PDR on the
+abstraction taken at that point (529 registers, the others free) then found a
+failing run at step 155 in 6 s. That run leans on freed registers and was not
+replayed on the two designs, so it shows nothing either way. None of these
+runs is a proof or a counterexample.
+
+The script was not run on a planted edit, so its report of a failing
+assertion was not seen on this design. A run of the same flow on a small
+counter and a changed copy of it did report the change.
+
 Bench
 ~~~~~
 
@@ -340,10 +426,16 @@ Still open
 ~~~~~~~~~~
 
 * Mutant 103 is not proved equivalent and stays a survivor. The mutant check
-  remains at 16 of 20 in control logic.
+  remains at 16 of 20 in control logic. Of the Yosys and ABC proof, four
+  assertions stay open, all on the load of the latency counter's ``count``.
 * At the pins both terms of lane position 1's ``kill`` are redundant after the
   fix, by the reasoning above. Removing them is an RTL change, which the ECO
   rules leave out of release 1.2.
 * A proof would need an invariant over the lanes' pipeline stages, the
   accumulation manager's pending dumps and the two ``dump_age`` counts, given
-  to the equivalence checker as a hint or to a model checker.
+  to the equivalence checker as a hint or to a model checker. The pending
+  dumps' part is now proved, and the invariant left is that the two counts
+  agree whenever ``epoch_done`` and ``loop_idle`` are both high.
+* ``tools/mutant_proof.sh`` holds the pin reset low only at the start, so a
+  later reset is not covered, and it has not been seen to fail on a planted
+  edit.
