@@ -230,7 +230,9 @@ signoff-release-1.2: $(ECO_FINAL).gds $(ECO2)/design.json $(ECO)/synth/$(TOP).v 
 signoff-early-capture: $(ECO2)/design.json
 
 # In a whole make signoff, release 1.0's run waits for the ECO's GDS, so that no sign-off run shares the machine
-# with the two fills of a GDS (about 18 GB each). The three runs then go side by side.
+# with the two fills of a GDS (about 18 GB each), and release 1.2's run waits for release 1.0's. Three runs side
+# by side ran out of memory in their DRC (about 14 GB each), so at most two go together.
 ifneq ($(filter signoff,$(MAKECMDGOALS)),)
 signoff-release-1.0: | $(ECO_FINAL).gds
+signoff-release-1.2: | signoff-release-1.0
 endif
