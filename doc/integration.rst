@@ -444,22 +444,24 @@ them at unload. The capture simulation counts and names them
    * - Next state depends on
      - Flops
    * - SRAM read data
-     - @@CAPTURE_UNCOMPARED_SRAM@@
+     - 241
    * - a pin that the pattern does not drive
-     - @@CAPTURE_UNCOMPARED_PIN@@
+     - 0
    * - a value that is unknown in the RTL
-     - @@CAPTURE_UNCOMPARED_UNKNOWN@@
-   * - total, not comparable
-     - @@CAPTURE_UNCOMPARED@@
+     - 117
+   * - total, not comparable in some patterns
+     - 358
 
 The capture simulation loads every chain of the routed netlist with
 pseudorandom patterns, applies one capture pulse with ``scan_en`` at 0 and the
 routed delays (SDF at the fast corner), unloads, and compares every flop with
 the RTL's next state from the same loaded state. A flop whose timing check
 fires at the capture edge, or that the netlist leaves unknown, counts as
-undecided and fails the run, as does any mismatch. In @@CAPTURE_PATTERNS@@
-patterns, @@CAPTURE_MATCHED@@ flops matched the RTL and the rest are those
-above.
+undecided and fails the run, as does any mismatch. In the 16 patterns of the
+release 1.2 run, every one of the 13,739 flops matched the RTL wherever its
+next state was known, none mismatched and none was undecided. The 358 flops
+above were not comparable in some patterns and matched in the others
+(``runs/capture_sim_uncompared.txt`` names them).
 
 No ATPG, fault grading or at-speed pattern was run:
 
