@@ -165,7 +165,6 @@ runs/placed.png: $(BUILD)/place/place.odb scripts/placed_picture.tcl
 
 # Whole sign-off of every release: the command in each mode at every corner, then the project's own checks on
 # its results. Every check runs. The target fails unless each verdict is SIGNOFF PASS and each own check passes.
-# The releases' runs go side by side under make -j.
 OWN_CHECKS := check-floorplan scan-shift four-state clock-tree supply-current
 SIGNOFF_RELEASES := 1.0 1.1 1.2
 SIGNOFF_CONFIG_1.0 := signoff/$(TOP).toml
@@ -229,10 +228,10 @@ signoff-release-1.1: $(ECO_FINAL).gds $(ECO)/design.json $(ECO)/synth/$(TOP).v $
 signoff-release-1.2: $(ECO_FINAL).gds $(ECO2)/design.json $(ECO)/synth/$(TOP).v $(BONDPAD_VIEWS)
 signoff-early-capture: $(ECO2)/design.json
 
-# In a whole make signoff, release 1.0's run waits for the ECO's GDS, so that no sign-off run shares the machine
-# with the two fills of a GDS (about 18 GB each), and release 1.2's run waits for release 1.0's. Three runs side
-# by side ran out of memory in their DRC (about 14 GB each), so at most two go together.
+# In a whole make signoff the sign-off runs go one after another, release 1.0's after the ECO's GDS. Three runs
+# side by side, and then two, ran out of memory when their DRC steps met (about 20 GB a run at their peak).
 ifneq ($(filter signoff,$(MAKECMDGOALS)),)
 signoff-release-1.0: | $(ECO_FINAL).gds
-signoff-release-1.2: | signoff-release-1.0
+signoff-release-1.1: | signoff-release-1.0
+signoff-release-1.2: | signoff-release-1.1
 endif

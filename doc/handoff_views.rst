@@ -182,3 +182,15 @@ views in 3 minutes on four threads, and both read-backs passed. Release 1.1's
 model, flat netlist and sign-off agree as release 1.0's do, and its port
 slacks differ from release 1.0's by up to 63 ps (``agc_gain[1]`` clock to
 output at the slow corner), as the router rerouted some neighbouring wires.
+
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1's layout with the capture mode signed off, so its
+GDS, LEF, netlists, Liberty models and SPEF are written from the same final
+database as release 1.1's, with the SPEF of release 1.2's own sign-off run
+(``$(SIGNOFF_OUT)/eco2_full``). ``make handoff`` writes them into
+``$(BUILD)/handoff_eco2`` with a third SDC, ``plr_chip_capture.sdc``, and the
+read-back times the netlist in all three modes at every corner against that
+run. ``make handoff-release RELEASE=1.2`` makes that release's alone.
+@@HANDOFF@@

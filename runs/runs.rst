@@ -173,3 +173,21 @@ Utilization is cell area over core area.
      - 0 (sign-off DRC 0)
      - 57.2%
      - ``signoff_eco1.rst``
+   * - first capture timing on release 1.1's database
+     - timing
+     - 6.694 (capture)
+     - 0
+     - 0.062
+     -
+     -
+     - 57.2%
+     - ``capture_first.rst``
+   * - release 1.2 run, release 1.1's database with capture
+     - sign-off
+     - @@SETUP@@
+     - 0
+     - @@HOLD@@
+     -
+     - 0 (sign-off DRC 0)
+     - 57.2%
+     - ``signoff_eco2.rst``
