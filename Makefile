@@ -229,7 +229,8 @@ signoff-release-1.2: $(ECO_FINAL).gds $(ECO2)/design.json $(ECO)/synth/$(TOP).v 
 signoff-early-capture: $(ECO2)/design.json
 
 # In a whole make signoff the sign-off runs go one after another, release 1.0's after the ECO's GDS. Three runs
-# side by side, and then two, ran out of memory when their DRC steps met (about 20 GB a run at their peak).
+# side by side, and then two, ran out of memory when their DRC steps met (each run holds about 9 GB itself, and
+# one DRC deck has taken 18 GB).
 ifneq ($(filter signoff,$(MAKECMDGOALS)),)
 signoff-release-1.0: | $(ECO_FINAL).gds
 signoff-release-1.1: | signoff-release-1.0
