@@ -193,4 +193,8 @@ database as release 1.1's, with the SPEF of release 1.2's own sign-off run
 ``$(BUILD)/handoff_eco2`` with a third SDC, ``plr_chip_capture.sdc``, and the
 read-back times the netlist in all three modes at every corner against that
 run. ``make handoff-release RELEASE=1.2`` makes that release's alone.
-@@HANDOFF@@
+After the release 1.2 run, ``make handoff-release RELEASE=1.2`` wrote and
+read back release 1.2's views, and the read-back passed. The netlist with the
+run's SPEF gave the sign-off slacks of all three modes at every corner to
+0.1 ps, for example capture setup 6.6938 ns and hold 0.2287 ns at the slow
+corner.

@@ -11,8 +11,9 @@ pattern by shifting at 25 MHz with ``scan_en`` high, pulses ``clk`` once with
 the same testbench. Each RTL register is deposited from the flops that carry
 its name just before the capture edge, and it is clocked once with the same
 inputs. Its next state is then compared with every flop's captured value.
-Release 1.2 is expected to be this database with the capture mode signed off,
-so the run was made on release 1.1's files.
+Release 1.2 is this database with the capture mode signed off, so the run
+was made on release 1.1's files. The release 1.2 run repeated it with the
+same counts as one of its own checks (``runs/signoff_eco2.rst``).
 
 How a pattern runs
 ------------------

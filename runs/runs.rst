@@ -184,9 +184,9 @@ Utilization is cell area over core area.
      - ``capture_first.rst``
    * - release 1.2 run, release 1.1's database with capture
      - sign-off
-     - @@SETUP@@
+     - 0.802
      - 0
-     - @@HOLD@@
+     - 0.062
      -
      - 0 (sign-off DRC 0)
      - 57.2%

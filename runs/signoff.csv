@@ -35,3 +35,21 @@ plr_chip_eco1,setup_slack_ns,0.802074
 plr_chip_eco1,synth_cells,50662
 plr_chip_eco1,timed_endpoints,69517
 plr_chip_eco1,wire_length_um,4.52733e+06
+plr_chip_eco2,bench_channel_updates_per_sample,16
+plr_chip_eco2,bench_cycles_per_sample,4
+plr_chip_eco2,bench_nco_update_cycles,46
+plr_chip_eco2,bench_tracking_end_ns,875301
+plr_chip_eco2,bench_tracking_start_ns,495751
+plr_chip_eco2,cell_area_um2,1.36098e+06
+plr_chip_eco2,core_area_um2,3.18323e+06
+plr_chip_eco2,die_area_um2,6.2997e+06
+plr_chip_eco2,excepted_endpoints,28499
+plr_chip_eco2,exceptions,22
+plr_chip_eco2,hold_slack_ns,0.06222
+plr_chip_eco2,max_delays_ns,74.036
+plr_chip_eco2,period_ns,7.518
+plr_chip_eco2,power_mw,62.5793
+plr_chip_eco2,setup_slack_ns,0.802074
+plr_chip_eco2,synth_cells,50662
+plr_chip_eco2,timed_endpoints,111288
+plr_chip_eco2,wire_length_um,4.52733e+06
