@@ -252,7 +252,7 @@ every clock edge, and counts the cycles in which ``dump_done`` or ``dump_age``
 differ between the two. It runs release 1.1's twelve bench runs and
 ``saturate`` with two seeds each, and five variants of the ``restart`` case
 (``scripts/mutant_lockstep_cases.py``) with channel 1 started alone or beside
-other lane positions. Run from this branch with
+other lane positions. Run at commit 3918753 with
 ``BUILD=/var/cache/plr/surv scripts/mutant_lockstep.sh WORK 103``, 5 min 26 s:
 
 .. list-table::
@@ -369,7 +369,7 @@ on its own by property-directed reachability, and the ones left over together
 under gate-level abstraction.
 
 The result is undecided, so mutant 103 is still not proved equivalent. Run
-from this branch with ``BUILD=/var/cache/plr/main tools/mutant_proof.sh
+at commit d12cddb with ``BUILD=/var/cache/plr/main tools/mutant_proof.sh
 /var/cache/plr/proof/final2 3 240 60`` (14 min 26 s on three threads, peak
 1.1 GB, exit 2), 251 of the 255 assertions were proved, and the four left are
 the next value of bits 0 to 3 of the latency counter's ``count``::
