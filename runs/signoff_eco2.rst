@@ -9,40 +9,29 @@ mode signed off.
 How it was run
 --------------
 
-A clean clone of commit 3918753 went into an empty build folder, and
-``make -j3 signoff NUM_THREADS=4`` built release 1.0 to the filled GDS,
-applied release 1.1's ECO, built its GDS and started the three sign-off runs
-side by side. After 153 minutes release 1.0's run had ended ``SIGNOFF PASS``
-with 29 checks, and its own checks had passed. The runs of releases 1.1 and
-1.2 had been stopped in their DRC, when the three runs' DRC processes
-together took the machine's 47 GB::
+The release run is one uninterrupted ``make -j3 signoff NUM_THREADS=4`` from
+a clean clone of commit 5404c95 into an empty build folder. It built release
+1.0 from the RTL to the filled GDS, applied ECO 1 and built its GDS, made
+release 1.2's patched RTL and testbench copies, and ran the three sign-off
+configurations one after another, each followed by its own checks. The make
+call ended with exit 0 after 268 minutes. Each sign-off run took about 75
+minutes, most of it in DRC (4,443 s, 4,330 s and 4,281 s), and the machine's
+used memory stayed at or under about 20 GB of its 47 GB where it was read.
 
-    Out of memory: Killed process 15997 (python3) total-vm:15441516kB, anon-rss:9643908kB
-    Out of memory: Killed process 16000 (python3) total-vm:13941348kB, anon-rss:7929096kB
-
-Commit c94687e let at most two runs go together (release 1.2's waiting for
-release 1.0's). The two stopped runs were then made again in the same build
-folder, from a checkout of c94687e, with
-``make -j2 signoff-release-1.1 signoff-release-1.2 NUM_THREADS=4``. The
-commits between 3918753 and c94687e change the make ordering, records and two
-scripts of the mutant study, none of which the layout or the sign-off
-configurations read. Both runs reached their DRC together, and the system
-stopped release 1.1's run again, 50 minutes in, after its bench, mutant,
-timing, power and drop checks had passed::
-
-    Out of memory: Killed process 17879 (python3) total-vm:15227824kB, anon-rss:9676432kB
-
-Release 1.2's run went on alone, and the make call ended after 103 minutes. Commit fce87c5 now runs the
-three configurations one after another. No run of release 1.1's configuration
-has ended in this build, so release 1.1 rests on its own release run at
-085e24c (``runs/signoff_eco1.rst``), whose layout, configuration and limits
-are the ones read here. The one uninterrupted three-release ``make signoff``
-that release 1.2 asks for has not been run.
-
-The verdicts and own checks of releases 1.0 and 1.2 in this build, from their summaries::
+All three configurations ended ``SIGNOFF PASS``: ``plr_chip`` and
+``plr_chip_eco2`` with 29 checks and ``plr_chip_eco1`` with 30, its frozen
+check among them (``runs/signoff/eco2_run_release_1.0.txt``, ``_1.1.txt`` and
+``_1.2.txt``). The verdicts and own checks, from the three summaries::
 
     release 1.0
     signoff: SIGNOFF PASS plr_chip: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    check-floorplan: PASS
+    scan-shift: PASS
+    four-state: PASS
+    clock-tree: PASS
+    supply-current: PASS
+    release 1.1
+    signoff: SIGNOFF PASS plr_chip_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
     check-floorplan: PASS
     scan-shift: PASS
     four-state: PASS
@@ -58,10 +47,16 @@ The verdicts and own checks of releases 1.0 and 1.2 in this build, from their su
     capture-sim: PASS
     capture-sim-faults: PASS
 
+The figures below and in the capture simulation section are this run's. The
+first attempt, from commit 3918753 with the three sign-off runs side by side,
+ran out of memory in DRC and left release 1.1 unfinished. Commit fce87c5 made
+the runs serial, and the run above is the first whole one since.
+
 Before and after
 ----------------
 
-Written by ``scripts/release_compare.py`` from the two sign-off runs, the
+Written by ``scripts/release_compare.py`` from the release run's
+``plr_chip_eco1`` and ``plr_chip_eco2`` runs, the
 supply-current logs and the clock-tree logs, with ``--modes "func shift
 capture" --new-modes capture``:
 
@@ -160,7 +155,7 @@ capture" --new-modes capture``:
      - 4,527,330 um
 
 The layout is release 1.1's own file, so every figure outside the timing of
-``capture`` is release 1.1's, and the release 1.1 run above repeats the
+``capture`` is release 1.1's, and the release 1.1 column equals the
 release 1.1 record (``runs/signoff_eco1.rst``).
 
 ECO figures
@@ -197,9 +192,9 @@ Capture simulation
 What failed or went unchecked
 -----------------------------
 
-- The out-of-memory stops, above. Release 1.1's configuration did not finish
-  in this build, and no uninterrupted three-release ``make signoff`` has run
-  with the serial ordering of fce87c5.
+- The three sign-off runs of one ``make signoff`` take about 225 minutes
+  serially. Run side by side they ran out of memory, so the ordering is
+  serial by design.
 - The capture simulation's SRAM timing checks decide nothing. The simulator
   applied 80 of the SDF's 6,576 SRAM timing-check entries, and the SRAM
   models then reported about 2.4 million hold violations against their
