@@ -221,6 +221,7 @@ include scripts/checks.mk
 include flow/handoff.mk
 include eco/eco.mk
 include eco/eco2.mk
+include eco/eco3.mk
 
 # Release 1.1 sign-off inputs, named by the ECO's include
 signoff-release-1.1: $(ECO_FINAL).gds $(ECO)/design.json $(ECO)/synth/$(TOP).v $(BONDPAD_VIEWS)

@@ -1,0 +1,25 @@
+# Release 1.3: spare cell groups by ECO on release 1.2's final database, which is release 1.1's layout
+
+ECO3 := $(BUILD)/eco3
+ECO3_FINAL := $(ECO3)/final/$(TOP)
+ECO3_ENV = $(LAYOUT_ENV) ECO3=$(ECO3) ECO3_START=$(ECO_FINAL).odb
+
+HASH_eco3 := eco/eco3.tcl eco/spare_procs.tcl eco/edit_procs.tcl $(FLOW_CORNERS)
+
+.PHONY: eco3 eco3-plan eco3-gds eco3-picture
+
+# The grid alone: groups kept, moved and dropped, with nothing edited
+eco3-plan: $(ECO3)/final/spare_plan.rpt
+$(ECO3)/final/spare_plan.rpt: $(ECO_FINAL).odb $(BUILD)/hash/eco3.sha256
+	@mkdir -p $(@D)
+	$(ECO3_ENV) SPARE_PLAN=1 $(call layout,eco/eco3.tcl,$(ECO3)/final/spare_plan.log)
+
+# Spares, ties, their routes and the fill, on release 1.2's final database
+eco3: $(ECO3_FINAL).odb
+$(ECO3_FINAL).odb $(ECO3_FINAL).def $(ECO3_FINAL).v $(ECO3)/final/eco3.rpt &: $(ECO_FINAL).odb $(BUILD)/hash/eco3.sha256
+	@mkdir -p $(@D)
+	$(ECO3_ENV) $(call layout,eco/eco3.tcl,$(ECO3)/final/eco3.log)
+
+# GDS by the release's steps
+eco3-gds: $(ECO3_FINAL).gds
+$(eval $(call gds_rules,$(ECO3)/final,$(ECO3_FINAL).odb))
