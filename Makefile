@@ -163,30 +163,34 @@ picture: runs/placed.png
 runs/placed.png: $(BUILD)/place/place.odb scripts/placed_picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/place/placed.def IMAGE=$@ openroad -no_init -exit scripts/placed_picture.tcl > $(BUILD)/place/picture.log 2>&1
 
-# Whole sign-off of every release: the command in each mode at every corner, then the project's own checks on
-# its results. Every check runs. The target fails unless each verdict is SIGNOFF PASS and each own check passes.
+# Whole sign-off of the current release: the command in each mode at every corner, then the project's own checks on
+# its results. Every check runs. The target fails unless the verdict is SIGNOFF PASS and each own check passes.
+# Each earlier release stays runnable by its own target, signoff-release-1.0 to signoff-release-1.2, whose verdict
+# make signoff-verdict SIGNOFF_SUMMARY=... reads.
 OWN_CHECKS := check-floorplan scan-shift four-state clock-tree supply-current
-SIGNOFF_RELEASES := 1.0 1.1 1.2
+SIGNOFF_CURRENT := 1.3
+SIGNOFF_RELEASES := 1.0 1.1 1.2 1.3
 SIGNOFF_CONFIG_1.0 := signoff/$(TOP).toml
 SIGNOFF_CONFIG_1.1 := signoff/$(TOP)_eco1.toml
 SIGNOFF_CONFIG_1.2 := signoff/$(TOP)_eco2.toml
+SIGNOFF_CONFIG_1.3 := signoff/$(TOP)_eco3.toml
 SIGNOFF_RUN_1.0 := full
 SIGNOFF_RUN_1.1 := eco1_full
 SIGNOFF_RUN_1.2 := eco2_full
+SIGNOFF_RUN_1.3 := eco3_full
 SIGNOFF_SUMMARY_1.0 := $(SIGNOFF_OUT)/summary.txt
 SIGNOFF_SUMMARY_1.1 := $(SIGNOFF_OUT)/eco1_summary.txt
 SIGNOFF_SUMMARY_1.2 := $(SIGNOFF_OUT)/eco2_summary.txt
-# Release 1.2 adds the capture simulation, and its planted faults
+SIGNOFF_SUMMARY_1.3 := $(SIGNOFF_OUT)/eco3_summary.txt
+# Release 1.2 adds the capture simulation and its planted faults, release 1.3 the spare checks' planted faults
 OWN_CHECKS_1.0 := $(OWN_CHECKS)
 OWN_CHECKS_1.1 := $(OWN_CHECKS)
 OWN_CHECKS_1.2 := $(OWN_CHECKS) capture-sim capture-sim-faults
+OWN_CHECKS_1.3 := $(OWN_CHECKS) capture-sim capture-sim-faults spare-check-faults
 
-signoff: $(addprefix signoff-release-,$(SIGNOFF_RELEASES))
-	@status=0; for release in $(SIGNOFF_RELEASES); do \
-	    summary=$$(case $$release in 1.0) echo $(SIGNOFF_SUMMARY_1.0);; 1.1) echo $(SIGNOFF_SUMMARY_1.1);; 1.2) echo $(SIGNOFF_SUMMARY_1.2);; esac); \
-	    echo "release $$release"; \
-	    $(MAKE) --no-print-directory signoff-verdict SIGNOFF_SUMMARY=$$summary || status=1; \
-	done; exit $$status
+signoff: signoff-release-$(SIGNOFF_CURRENT)
+	@echo "release $(SIGNOFF_CURRENT)"
+	@$(MAKE) --no-print-directory signoff-verdict SIGNOFF_SUMMARY=$(SIGNOFF_SUMMARY_$(SIGNOFF_CURRENT))
 
 # One release: $(1) its number
 define signoff_release
@@ -229,11 +233,9 @@ signoff-release-1.1: $(ECO_FINAL).gds $(ECO)/design.json $(ECO)/synth/$(TOP).v $
 signoff-release-1.2: $(ECO_FINAL).gds $(ECO2)/design.json $(ECO)/synth/$(TOP).v $(BONDPAD_VIEWS)
 signoff-early-capture: $(ECO2)/design.json
 
-# In a whole make signoff the sign-off runs go one after another, release 1.0's after the ECO's GDS. Three runs
-# side by side, and then two, ran out of memory when their DRC steps met (each run holds about 9 GB itself, and
-# one DRC deck has taken 18 GB).
-ifneq ($(filter signoff,$(MAKECMDGOALS)),)
-signoff-release-1.0: | $(ECO_FINAL).gds
-signoff-release-1.1: | signoff-release-1.0
-signoff-release-1.2: | signoff-release-1.1
-endif
+# Release 1.3 is release 1.2's design list and netlist on the spare ECO's layout
+signoff-release-1.3: $(ECO3_FINAL).gds $(ECO2)/design.json $(ECO)/synth/$(TOP).v $(BONDPAD_VIEWS)
+
+# Sign-off runs go one at a time. Three runs side by side, and then two, ran out of memory when their DRC steps
+# met (each run holds about 9 GB itself, and one DRC deck has taken 18 GB).
+.NOTPARALLEL: $(addprefix signoff-release-,$(SIGNOFF_RELEASES))

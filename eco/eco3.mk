@@ -4,7 +4,7 @@ ECO3 := $(BUILD)/eco3
 ECO3_FINAL := $(ECO3)/final/$(TOP)
 ECO3_ENV = $(LAYOUT_ENV) ECO3=$(ECO3) ECO3_START=$(ECO_FINAL).odb
 
-HASH_eco3 := eco/eco3.tcl eco/spare_procs.tcl eco/edit_procs.tcl $(FLOW_CORNERS)
+HASH_eco3 := eco/eco3.tcl eco/spare_procs.tcl eco/spare_settings.tcl eco/edit_procs.tcl $(FLOW_CORNERS)
 
 .PHONY: eco3 eco3-plan eco3-gds eco3-picture
 

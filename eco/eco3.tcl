@@ -2,6 +2,7 @@
 # SPARE_PLAN=1 stops after the grid, with the plan's counts in spare_plan.rpt and nothing edited.
 set eco_dir [file dirname [file normalize [info script]]]
 source $eco_dir/../flow/corners.tcl
+source $eco_dir/spare_settings.tcl
 source $eco_dir/edit_procs.tcl
 source $eco_dir/spare_procs.tcl
 set eco3 $::env(ECO3)
@@ -99,6 +100,7 @@ set cells_before [snapshot_cells]
 set fillers [take_out_fillers]
 
 # Spares and ties, placed where the packing put them, every release cell locked while the placer legalizes
+# FIRM is the database's name for DEF's FIXED.
 global_route -start_incremental
 set tie_nets {}
 foreach group $groups {
@@ -136,7 +138,7 @@ foreach group $groups {
         lassign $place name master x y
         set inst [eco_inst $name]
         if {[$inst getLocation] ne [list $x $y]} { lappend legalized "$name ($x $y) -> ([$inst getLocation])" }
-        $inst setPlacementStatus FIXED
+        $inst setPlacementStatus FIRM
     }
 }
 

@@ -129,7 +129,7 @@ proc group_cells {tag} {
     set cells {}
     foreach {kind master count} $::spare_mix {
         for {set n 0} {$n < $count} {incr n} {
-            set name [expr {$count > 1 ? "spare_${tag}_$kind$n" : "spare_${tag}_$kind"}]
+            set name [expr {$count > 1 ? "spare_${tag}_${kind}_$n" : "spare_${tag}_$kind"}]
             lappend cells [list $name $master [[[ord::get_db] findMaster $master] getWidth]]
         }
     }

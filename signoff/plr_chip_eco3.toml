@@ -19,6 +19,9 @@ sdc = ["constraints/capture.sdc"]
 [frozen]
 start = "$build/eco1/final/plr_chip.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
+# The command reports the spare flops as added to the logic and to the clock tree, and nothing else
+except = ["spare_x*_flop_*"]
+reason = "the two spare scan flops of each of the 111 groups: new cells with every input tied low and their outputs open, so each is held in reset with a constant clock and joins no chain, no clock leaf and no logic cone"
 
 # The ECO's own targets, from the spare cell plan (Lensing-PLR architecture, "Spare cells (release 1.3)")
 # The grid keeps 111 of its 144 points (spare_plan.rpt of eco/eco3.tcl with SPARE_PLAN=1, on release 1.2's
