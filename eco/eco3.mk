@@ -23,3 +23,20 @@ $(ECO3_FINAL).odb $(ECO3_FINAL).def $(ECO3_FINAL).v $(ECO3)/final/eco3.rpt &: $(
 # GDS by the release's steps
 eco3-gds: $(ECO3_FINAL).gds
 $(eval $(call gds_rules,$(ECO3)/final,$(ECO3_FINAL).odb))
+
+# Pictures of the groups over the routed chip, and of one group with its tie net
+SPARE_PICTURE_GROUP ?= x05_y06
+eco3-picture: runs/eco3_spares.png
+runs/eco3_spares.png runs/eco3_group.png &: $(ECO3_FINAL).def scripts/spare_picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(ECO3_FINAL).def GROUP=$(SPARE_PICTURE_GROUP) OUT=runs \
+	    openroad -no_init -threads $(NUM_THREADS) -exit scripts/spare_picture.tcl > $(ECO3)/final/picture.log 2>&1
+
+# The plan's figures for the spares: ECO wire delay, leakage and area from the kit's Liberty, and the worst setup
+# slack of each unit on release 1.2's routed layout with its sign-off run's slow-corner parasitics
+.PHONY: spare-budget
+spare-budget:
+	@mkdir -p $(ECO3)/budget
+	python3 scripts/spare_budget.py 150 300 800 > $(ECO3)/budget/spare_budget.txt
+	DEF=$(ECO_FINAL).def SPEF=$(SIGNOFF_OUT)/eco2_full/parasitics/slow_1p08V_125C.spef SDC=$(FUNC_SDC) \
+	    openroad -no_init -threads $(NUM_THREADS) -exit scripts/unit_slack.tcl > $(ECO3)/budget/unit_slack.log 2>&1
+	grep -q '^UNIT SLACK DONE' $(ECO3)/budget/unit_slack.log
