@@ -40,3 +40,9 @@ spare-budget:
 	DEF=$(ECO_FINAL).def SPEF=$(SIGNOFF_OUT)/eco2_full/parasitics/slow_1p08V_125C.spef SDC=$(FUNC_SDC) \
 	    openroad -no_init -threads $(NUM_THREADS) -exit scripts/unit_slack.tcl > $(ECO3)/budget/unit_slack.log 2>&1
 	grep -q '^UNIT SLACK DONE' $(ECO3)/budget/unit_slack.log
+
+# Where the groups stand, for the integration notes
+.PHONY: spare-table
+spare-table: doc/spare_groups.csv
+doc/spare_groups.csv: $(ECO3)/final/eco3.rpt scripts/spare_table.py
+	python3 scripts/spare_table.py $< --out $@
