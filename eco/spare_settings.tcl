@@ -18,8 +18,8 @@ set spare_mix {
     mux2    sg13g2_mux2_2     1
     xor2    sg13g2_xor2_1     1
     flop    sg13g2_sdfrbpq_1  2
-    clkbuf  sg13g2_buf_8      1
-    buf     sg13g2_buf_4      2
+    clkbuf  sg13g2_buf_2      1
+    buf     sg13g2_buf_2      2
     diode   sg13g2_antennanp  1
     tielo   sg13g2_tielo      1
     tiehi   sg13g2_tiehi      1

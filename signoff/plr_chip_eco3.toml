@@ -25,7 +25,7 @@ reason = "the two spare scan flops of each of the 111 groups: new cells with eve
 
 # The ECO's own targets, from the spare cell plan (Lensing-PLR architecture, "Spare cells (release 1.3)")
 # The grid keeps 111 of its 144 points (spare_plan.rpt of eco/eco3.tcl with SPARE_PLAN=1, on release 1.2's
-# database), and each group holds 18 cells.
+# database), and each group holds 18 cells. Sizing the three spare buffers down to the leaves' buf_2 kept both counts.
 # cells added: 111 groups of 18 cells, nothing else
 [[goal]]
 figure = "cells_added"
