@@ -60,6 +60,13 @@ def clock_tree(log):
     return match.group(1), match.group(2)
 
 
+def utilization(log):
+    match = re.search(r"utilization near the starting \d+%: ([\d.]+)% placed", Path(log).read_text())
+    if not match:
+        fail(f"no utilization line in {log}")
+    return match.group(1)
+
+
 def eco_counts(report):
     counts = {}
     for line in Path(report).read_text().splitlines():
@@ -76,6 +83,7 @@ parser.add_argument("--before", required=True, help="sign-off run folder of the 
 parser.add_argument("--after", required=True, help="sign-off run folder of the second release")
 parser.add_argument("--supply", nargs=2, required=True, help="supply-current logs, first and second release")
 parser.add_argument("--clock-tree", nargs=2, required=True, help="clock-tree logs, first and second release")
+parser.add_argument("--floorplan", nargs=2, help="floorplan-check logs, first and second release")
 parser.add_argument("--eco-report", help="the ECO report, where the second release has an ECO stage")
 parser.add_argument("--modes", default="func shift", help="timing modes of the second release")
 parser.add_argument("--new-modes", default="", help="modes that only the second release has")
@@ -107,6 +115,9 @@ for net in ("VDD", "VSS"):
                  f"{worst[0][net][0]:.2f}% ({worst[0][net][1]})", f"{worst[1][net][0]:.2f}% ({worst[1][net][1]})"))
 trees = [clock_tree(log) for log in args.clock_tree]
 rows.append(("clock insertion delay, skew (slow)", f"{trees[0][0]} ns, {trees[0][1]} ns", f"{trees[1][0]} ns, {trees[1][1]} ns"))
+if args.floorplan:
+    shares = [utilization(log) for log in args.floorplan]
+    rows.append(("utilization, cells and macros over the core", f"{shares[0]}%", f"{shares[1]}%"))
 rows.append(("placed cells", f"{figure(before, 'placed_cells'):,}", f"{figure(after, 'placed_cells'):,}"))
 rows.append(("synthesized cells", f"{figure(before, 'synth_cells'):,}", f"{figure(after, 'synth_cells'):,}"))
 rows.append(("registers", f"{figure(before, 'registers'):,}", f"{figure(after, 'registers'):,}"))

@@ -40,7 +40,6 @@ proc draw {} {
     foreach name $names { select -type Inst -name $name -highlight 4 }
     save_image -width 900 $out/eco3_spares.png
     gui::clear_highlights -1
-    gui::set_display_controls "Nets/*" visible true
     foreach name $names { if {[string match spare_${group}_* $name]} { select -type Inst -name $name -highlight 4 } }
     select -type Net -name spare_${group}_tie0 -highlight 2
     save_image -area $area -width 900 $out/eco3_group.png
