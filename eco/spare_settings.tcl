@@ -26,3 +26,9 @@ set spare_mix {
 }
 set spare_tie_layers Metal2-Metal3
 set fanout_limit 8
+
+# Reach of the groups, the plan's figures that the floorplan check holds
+set spare_groups_min 111
+set spare_reach_max 165
+set spare_flop_reach_max 175
+set spare_channel_route_max 875

@@ -26,6 +26,8 @@ REGISTER = re.compile(r"(?P<path>.+?)(?:\[(?P<bit>\d+)\])?\$_(?P<kind>[A-Za-z0-9
 # Synthesis builds a register that resets to 1 from a reset-to-0 flop, which then holds the complement.
 COMPLEMENT = re.compile(r"DFFE?_[NP][NP]1")
 FLOP_CELL = re.compile(r"sg13g2_sdfrbpq_\d+$")
+TIE_CELLS = ("sg13g2_tielo", "sg13g2_tiehi")
+CONSTANT = re.compile(r"\d+'[bB][01]$")
 
 
 def fail(message):
@@ -102,6 +104,31 @@ class Netlist:
     def pin_net(self, name, pin):
         nets = self.cells[name][1].get(pin, [])
         return nets[0] if len(nets) == 1 else None
+
+    def tied_clock(self, name):
+        """A flop whose clock pin is a constant or a tie cell's output."""
+        net = self.pin_net(name, "CLK")
+        if net is None:
+            return False
+        driver = self.driver.get(net)
+        return bool(CONSTANT.match(net)) or (driver is not None and self.cells[driver[0]][0] in TIE_CELLS)
+
+    def clock_port(self, net):
+        """The clock port that a net comes from through buffers, inverters and clock gates, None through anything else."""
+        for _ in range(64):
+            if net not in self.driver:
+                return None
+            name, _ = self.driver[net]
+            kind, pins = self.cells[name]
+            if kind == "sg13g2_IOPadIn":
+                return pins["pad"][0]
+            if re.match(r"sg13g2_(buf|inv|dlygate)\w*$", kind):
+                net = pins["A"][0]
+            elif re.match(r"sg13g2_s?lgcp_\d+$", kind):
+                net = pins["CLK"][0]
+            else:
+                return None
+        return None
 
     def cone(self, net, clock=False):
         """SRAMs and undriven ports that reach a net through logic, stopping at registers and latches."""
@@ -219,6 +246,23 @@ def plant(text, netlist, chains, fault, victim):
     match = next(match for match in INSTANCE.finditer(text) if match.group(2).strip().lstrip("\\") == victim)
     body = re.sub(rf"\.{pin}\([^()]*\)", f".{pin}(1'b0 )", match.group(0))
     print(f"capture sim: fault planted, {pin} of {victim} tied low")
+    return text[:match.start()] + body + text[match.end():]
+
+
+def clock_spare(text, netlist):
+    """A copy of the netlist with one tied spare flop's clock pin on a leaf of the core clock."""
+    victim = min((name for name in netlist.flops if name.startswith("spare_") and netlist.tied_clock(name)), default=None)
+    if victim is None:
+        fail("no spare flop with a tied clock to plant the fault at")
+    leaves = defaultdict(int)
+    for name in netlist.flops:
+        leaves[netlist.pin_net(name, "CLK")] += 1
+    leaf = next((net for net in sorted(leaves) if net and leaves[net] > 1 and netlist.clock_port(net) == "clk"), None)
+    if leaf is None:
+        fail("no leaf of the core clock to plant the fault on")
+    match = next(match for match in INSTANCE.finditer(text) if match.group(2).strip().lstrip("\\") == victim)
+    body = re.sub(r"\.CLK\([^()]*\)", f".CLK({leaf})", match.group(0))
+    print(f"capture sim: fault planted, CLK of {victim} moved from {netlist.pin_net(victim, 'CLK')} to {leaf}")
     return text[:match.start()] + body + text[match.end():]
 
 
@@ -410,7 +454,7 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--jobs", type=int, default=4, help="runs side by side, one thread each")
     parser.add_argument("--uncompared", help="write the not-comparable flops here")
-    parser.add_argument("--fault", choices=["link", "data", "protocol"], help="plant a fault")
+    parser.add_argument("--fault", choices=["link", "data", "protocol", "spare_clocked"], help="plant a fault")
     parser.add_argument("--fault-flop", default="u_core.g_lane[0].u_lane.s2_i[0]$_DFF_PP0_")
     options = parser.parse_args()
 
@@ -423,6 +467,14 @@ def main():
     text = Path(options.netlist).read_text()
     outputs = output_pins()
     netlist = Netlist(text, outputs)
+    if options.fault == "spare_clocked":
+        text = clock_spare(text, netlist)
+        netlist = Netlist(text, outputs)
+
+    # Flops with a constant clock (the spares) stand on no chain and are left out of the run
+    tied = {name for name in netlist.flops if netlist.tied_clock(name)}
+    netlist.flops = [name for name in netlist.flops if name not in tied]
+    print(f"capture sim: {len(tied)} flops with a tied clock pin skipped")
     if not netlist.flops:
         fail(f"no scan flop in {options.netlist}")
 
@@ -568,6 +620,7 @@ def main():
     report = out / "capture_sim.rpt"
     with open(report, "w") as stream:
         stream.write(f"netlist {options.netlist}\nsdf {options.sdf}\n")
+        stream.write(f"flops with a tied clock pin, skipped: {len(tied)}\n")
         stream.write(f"patterns {options.patterns}, seeds {', '.join(str(run['seed']) for run in runs)}\n")
         for pattern in sorted(inputs):
             stream.write(f"inputs at capture {pattern}: smp_i smp_q spi_cs_n spi_mosi {inputs[pattern]}\n")
@@ -623,7 +676,7 @@ def main():
     if faults:
         fail("; ".join(faults))
     print(f"CAPTURE SIM PASS: {len(classes['matched'])} flops matched the RTL in {options.patterns} patterns, "
-          f"{len(classes['not comparable'])} not comparable")
+          f"{len(classes['not comparable'])} not comparable, {len(tied)} with a tied clock skipped")
 
 
 if __name__ == "__main__":

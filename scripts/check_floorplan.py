@@ -8,14 +8,20 @@ import re
 import subprocess
 import sys
 import tomllib
+from collections import deque
 
 SUPPLY_KINDS = ("VDD", "VSS", "IOVDD", "IOVSS")
+TIE_CELLS = ("sg13g2_tielo", "sg13g2_tiehi")
+CONSTANT = re.compile(r"\d+'[bB][01]$")
+SPARE = re.compile(r"spare_(x\d\d_y\d\d)_")
+# Grid of the route distance search, in um
+ROUTE_STEP = 2.0
 
 
-def read_settings(path):
+def read_settings(paths):
     """The flow's Tcl settings, as the layout scripts see them."""
     script = (
-        f"source {{{os.path.abspath(path)}}}\n"
+        "".join(f"source {{{os.path.abspath(path)}}}\n" for path in paths) +
         "foreach name [lsort [info globals]] {\n"
         "  if {$name in {env argv argv0 argc tcl_interactive tcl_library tcl_patchLevel tcl_version auto_path tcl_pkgPath tcl_platform auto_index errorInfo errorCode}} continue\n"
         "  if {[array exists $name]} continue\n"
@@ -111,6 +117,9 @@ def read_def(path):
     design["blockages"] = [tuple(int(v) for v in box) for box in
                            re.findall(r"PLACEMENT\s+RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)",
                                       section[1] if section else "")]
+    design["soft_blockages"] = [tuple(int(v) for v in box) for box in
+                                re.findall(r"PLACEMENT\s+\+\s+SOFT\s+RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)",
+                                           section[1] if section else "")]
     section = re.search(r"^SPECIALNETS\s+\d+\s*;(.*?)^END SPECIALNETS", text, re.M | re.S)
     design["special_layers"] = set(re.findall(r"(?:ROUTED|NEW)\s+(\w+)\s", section[1] if section else ""))
     return design
@@ -120,6 +129,7 @@ class Checker:
     def __init__(self):
         self.failures = []
         self.passed = []
+        self.notes = []
 
     def check(self, ok, what, detail=""):
         (self.passed if ok else self.failures).append(f"{what}{': ' + detail if detail else ''}")
@@ -137,17 +147,75 @@ def overlap(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
 
+def centre(box):
+    return ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+
+
+def holds(box, point):
+    return box[0] <= point[0] < box[2] and box[1] <= point[1] < box[3]
+
+
+def route_distances(core, obstacles, sources, step):
+    """Shortest Manhattan route from the nearest source to every grid point of the core, around the obstacles.
+
+    Returns a function from a point to (distance, source label), None where no route reaches it."""
+    columns = int((core[2] - core[0]) // step)
+    rows = int((core[3] - core[1]) // step)
+    def node(point):
+        column = min(max(int((point[0] - core[0]) // step), 0), columns - 1)
+        row = min(max(int((point[1] - core[1]) // step), 0), rows - 1)
+        return row * columns + column
+    blocked = bytearray(columns * rows)
+    for box in obstacles:
+        for row in range(rows):
+            y = core[1] + (row + 0.5) * step
+            if not box[1] <= y < box[3]:
+                continue
+            for column in range(columns):
+                if box[0] <= core[0] + (column + 0.5) * step < box[2]:
+                    blocked[row * columns + column] = 1
+    steps = [-1] * (columns * rows)
+    origin = [None] * (columns * rows)
+    queue = deque()
+    for label, point in sources:
+        start = node(point)
+        if not blocked[start] and steps[start] < 0:
+            steps[start] = 0
+            origin[start] = label
+            queue.append(start)
+    while queue:
+        current = queue.popleft()
+        row, column = divmod(current, columns)
+        for following, ok in ((current - 1, column > 0), (current + 1, column < columns - 1),
+                              (current - columns, row > 0), (current + columns, row < rows - 1)):
+            if ok and not blocked[following] and steps[following] < 0:
+                steps[following] = steps[current] + 1
+                origin[following] = origin[current]
+                queue.append(following)
+    def lookup(point):
+        index = node(point)
+        return None if steps[index] < 0 else (steps[index] * step, origin[index])
+    return lookup
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--limits", default="signoff/plr_chip.limits.toml")
     parser.add_argument("--scan-report", help="the stitch's chain report, for comparison")
-    parser.add_argument("--inject", choices=["macro_rotated", "pads_swapped", "chain_cut", "cell_in_halo"],
+    parser.add_argument("--spares", metavar="SETTINGS", help="check the spare cell groups against the figures of these settings")
+    parser.add_argument("--inject", choices=["macro_rotated", "pads_swapped", "chain_cut", "cell_in_halo",
+                                             "spares_removed", "spare_clocked"],
                         help="plant one fault in the design as read, to see the check fail")
     args = parser.parse_args()
 
-    settings = read_settings(args.settings)
+    missing = [path for path in (args.settings, args.spares) if path and not os.path.isfile(path)]
+    if missing:
+        print(f"FAIL  settings: no file {missing[0]}")
+        print("check_floorplan: 0 passed, 1 failed")
+        return 1
+    settings = read_settings([args.settings] + ([args.spares] if args.spares else []))
     platform = settings["platform"]
     sram = settings["sram_views"]
     lefs = [f"{platform}/lef/sg13g2_stdcell.lef", f"{platform}/lef/sg13g2_io.lef", f"{platform}/lef/{settings['bondpad']}.lef"]
@@ -158,6 +226,17 @@ def main():
     components = design["components"]
     nets = design["nets"]
     result = Checker()
+
+    # Spares out of the design, with the nets that only they used
+    if args.inject == "spares_removed":
+        spares = {name for name in components if name.startswith("spare_")}
+        for name in spares:
+            del components[name]
+        for net in list(nets):
+            nets[net] = [(i, p) for i, p in nets[net] if i not in spares]
+            if net.startswith("spare_") or not nets[net]:
+                del nets[net]
+        print(f"check_floorplan: fault planted, {len(spares)} spare cells taken out")
 
     # Pins of each instance, and the net on each
     pin_net = {}
@@ -256,6 +335,7 @@ def main():
     rules = tcl_list(settings["macros"])
     site = min(site_width)
     actual = {}
+    macro_box = {}
     def_orient = {"R0": "N", "MX": "FS", "MY": "FN", "R180": "S"}
     for index in range(0, len(rules), 6):
         label, pattern, x_rule, y_rule, orient, halo = rules[index:index + 6]
@@ -310,33 +390,13 @@ def main():
                      f"{len(intruders)} cells" + (f", such as {intruders[0]}" if intruders else ""))
         inside = core[0] <= box[0] and core[1] <= box[1] and box[2] <= core[2] and box[3] <= core[3]
         result.check(inside, f"macro {label} inside the core")
+        macro_box[label] = box
     names = sorted(macros)
     clashes = [(a, b) for i, a in enumerate(names) for b in names[i + 1:] if overlap(bbox(macros[a], masters, units), bbox(macros[b], masters, units))]
     result.check(not clashes, "macros clear of each other", f"{len(clashes)} overlaps")
 
     # Scan chains, traced from each scan_in pad through the SCD pins
     flops = {n for n, c in cells.items() if c["master"].startswith("sg13g2_sdf")}
-    loads = {}
-    for net, pins in nets.items():
-        for instance, pin in pins:
-            loads.setdefault(net, []).append((instance, pin))
-    def through_buffers(net):
-        """The loads of a net in its own polarity, seen through repair's buffers and inverter pairs."""
-        found, queue, visited = [], [(net, 0)], set()
-        while queue:
-            current, inverted = queue.pop()
-            if current is None or (current, inverted) in visited:
-                continue
-            visited.add((current, inverted))
-            for instance, pin in loads.get(current, []):
-                master = components.get(instance, {}).get("master", "")
-                if re.match(r"sg13g2_(buf|dlygate)", master) and pin == "A":
-                    queue.append((pin_net.get((instance, "X")), inverted))
-                elif re.match(r"sg13g2_inv_", master) and pin == "A":
-                    queue.append((pin_net.get((instance, "Y")), 1 - inverted))
-                elif not inverted:
-                    found.append((instance, pin))
-        return found
 
     def driver(net):
         for instance, pin in nets.get(net, []):
@@ -359,6 +419,61 @@ def main():
         return None
 
     clock_pad = next((i for pins in nets.values() if ("PIN", "clk") in pins for i, p in pins if i in pad_ring), None)
+
+    # One spare flop's clock pin moved onto the nearest leaf of the core clock that clocks other flops
+    if args.inject == "spare_clocked":
+        victim = min((n for n in flops if n.startswith("spare_")), default=None)
+        if victim is None:
+            print("check_floorplan: no spare flop to plant the fault at")
+            return 1
+        leaves = {}
+        for instance, pin in pin_net:
+            if pin == "CLK" and instance in flops and not instance.startswith("spare_"):
+                leaves.setdefault(pin_net[(instance, pin)], []).append(instance)
+        at = components[victim]["at"]
+        ranked = sorted((abs(components[sinks[0]]["at"][0] - at[0]) + abs(components[sinks[0]]["at"][1] - at[1]), net)
+                        for net, sinks in leaves.items() if len(sinks) > 1)
+        leaf = next((net for _, net in ranked if clock_root(leaves[net][0]) == clock_pad), None)
+        if leaf is None:
+            print("check_floorplan: no core clock leaf to plant the fault on")
+            return 1
+        tie = pin_net[(victim, "CLK")]
+        nets[tie] = [(i, p) for i, p in nets[tie] if (i, p) != (victim, "CLK")]
+        nets[leaf].append((victim, "CLK"))
+        pin_net[(victim, "CLK")] = leaf
+        print(f"check_floorplan: fault planted, CLK of {victim} moved from {tie} to {leaf}")
+
+    # Flops whose clock pin is tied to a constant stand on no chain and no clock tree
+    def tied(net):
+        if net is None:
+            return False
+        instance, _ = driver(net)
+        return bool(CONSTANT.match(net)) or components.get(instance, {}).get("master") in TIE_CELLS
+    tied_flops = {n for n in flops if tied(pin_net.get((n, "CLK")))}
+    result.notes.append(f"scan flops with a tied clock pin, skipped by the chain check: {len(tied_flops)}")
+
+    loads = {}
+    for net, pins in nets.items():
+        for instance, pin in pins:
+            loads.setdefault(net, []).append((instance, pin))
+    def through_buffers(net):
+        """The loads of a net in its own polarity, seen through repair's buffers and inverter pairs."""
+        found, queue, visited = [], [(net, 0)], set()
+        while queue:
+            current, inverted = queue.pop()
+            if current is None or (current, inverted) in visited:
+                continue
+            visited.add((current, inverted))
+            for instance, pin in loads.get(current, []):
+                master = components.get(instance, {}).get("master", "")
+                if re.match(r"sg13g2_(buf|dlygate)", master) and pin == "A":
+                    queue.append((pin_net.get((instance, "X")), inverted))
+                elif re.match(r"sg13g2_inv_", master) and pin == "A":
+                    queue.append((pin_net.get((instance, "Y")), 1 - inverted))
+                elif not inverted:
+                    found.append((instance, pin))
+        return found
+
     chains = int(settings["scan_chains"])
     lengths = []
     reached = set()
@@ -401,12 +516,103 @@ def main():
     if lengths and min(lengths) > 0:
         spread = (max(lengths) - min(lengths)) / max(lengths)
         result.check(spread <= 0.02, "scan chains balanced", f"lengths {', '.join(map(str, lengths))}")
-    result.check(reached == flops, "every scan flop on a chain", f"{len(flops - reached)} of {len(flops)} left out")
+    chained = flops - tied_flops
+    result.check(reached == chained, "every scan flop on a chain",
+                 f"{len(chained - reached)} of {len(chained)} left out, {len(reached & tied_flops)} with a tied clock chained")
     if args.scan_report and not os.path.exists(args.scan_report):
         result.check(False, "chains as the stitch reported", f"no report {args.scan_report}")
     elif args.scan_report:
         reported = [int(line.split()[1]) for line in open(args.scan_report) if re.match(r"^\d+\s", line)]
         result.check(reported == lengths, "chains as the stitch reported", f"report {reported}, traced {lengths}")
+
+    # Spare cell groups: count, reach from the logic outside the channels, and route length inside them
+    if args.spares:
+        figures = {}
+        for name in ("spare_groups_min", "spare_reach_max", "spare_flop_reach_max", "spare_channel_route_max"):
+            try:
+                figures[name] = float(settings[name])
+            except (KeyError, ValueError):
+                result.check(False, f"setting {name}", f"not a number in {args.spares}")
+        groups = {}
+        for name, c in cells.items():
+            found = SPARE.match(name)
+            if found:
+                groups.setdefault(found[1], []).append(name)
+        group_at = {}
+        for tag, members in groups.items():
+            boxes = [bbox(cells[n], masters, units) for n in members]
+            group_at[tag] = centre((min(b[0] for b in boxes), min(b[1] for b in boxes), max(b[2] for b in boxes), max(b[3] for b in boxes)))
+        spare_flops = {n: centre(bbox(cells[n], masters, units)) for tag in groups for n in groups[tag] if n in flops}
+        if "spare_groups_min" in figures:
+            result.check(len(groups) >= figures["spare_groups_min"], "spare groups",
+                         f"{len(groups)} groups of {sum(map(len, groups.values()))} cells, {len(spare_flops)} flops, "
+                         f"at least {figures['spare_groups_min']:.0f}")
+
+        # Channels as the ECO drew them: macro-pin channels over the x range that the halo boxes share, and the soft channel
+        halo = round(float(settings["macro_halo"]) * units)
+        channels = {}
+        listed = tcl_list(settings.get("spare_channels", ""))
+        if not listed:
+            result.check(False, "spare channels", f"no setting spare_channels in {args.spares}")
+        for name, labels in zip(listed[::2], listed[1::2]):
+            first, *others = [macro_box.get(label) for label in tcl_list(labels)]
+            if first is None or None in others or not others:
+                result.check(False, f"{name} channel", f"macros {labels} not all found")
+                continue
+            x0 = max(core[0], max(first[0], min(b[0] for b in others)) - halo)
+            x1 = min(core[2], min(first[2], max(b[2] for b in others)) + halo)
+            if others[0][3] <= first[1]:
+                y0, y1 = others[0][3], first[1]
+            else:
+                y0, y1 = first[3], others[0][1]
+            channels[f"{name} channel"] = (x0, y0, x1, y1)
+        for index, box in enumerate(design["soft_blockages"]):
+            channels[f"soft channel {index}"] = box
+        if not design["soft_blockages"]:
+            result.check(False, "soft channel", "no soft placement blockage in the DEF")
+        result.notes.append("channels: " + ", ".join(f"{name} ({', '.join(f'{v / units:.2f}' for v in box)})"
+                                                      for name, box in channels.items()))
+
+        logic = {n: centre(bbox(c, masters, units)) for n, c in cells.items()
+                 if masters[c["master"]]["class"] != "CORE SPACER" and not n.startswith("spare_")}
+        inside = {n: at for n, at in logic.items() if any(holds(box, at) for box in channels.values())}
+        outside = {n: at for n, at in logic.items() if n not in inside}
+        result.notes.append(f"logic cells: {len(outside)} outside the channels, {len(inside)} inside")
+
+        def farthest(points, targets):
+            worst = (-1.0, None, None)
+            for name, (x, y) in sorted(points.items()):
+                distance, target = min((abs(x - tx) + abs(y - ty), label) for label, (tx, ty) in targets.items())
+                if distance > worst[0]:
+                    worst = (distance, name, target)
+            return worst
+
+        for key, what, targets in (("spare_reach_max", "group", group_at), ("spare_flop_reach_max", "flop", spare_flops)):
+            if key not in figures:
+                continue
+            if not targets or not outside:
+                result.check(False, f"spare {what} reach outside the channels", f"{len(targets)} spare {what}s, {len(outside)} logic cells")
+                continue
+            distance, name, target = farthest(outside, targets)
+            result.check(distance / units <= figures[key], f"spare {what} reach outside the channels",
+                         f"{distance / units:.1f} um Manhattan from {name} at ({logic[name][0] / units:.2f}, "
+                         f"{logic[name][1] / units:.2f}) to {'group ' if what == 'group' else ''}{target}, at most {figures[key]:.0f} um")
+
+        if "spare_channel_route_max" in figures:
+            if not group_at or not inside:
+                result.check(False, "spare group route in the channels", f"{len(group_at)} groups, {len(inside)} logic cells")
+            else:
+                route = route_distances(core, list(macro_box.values()), sorted(group_at.items()), ROUTE_STEP * units)
+                worst = (-1.0, None, None)
+                for name, at in sorted(inside.items()):
+                    found = route(at) or (float("inf"), None)
+                    if found[0] > worst[0]:
+                        worst = (found[0], name, found[1])
+                distance, name, target = worst
+                result.check(distance / units <= figures["spare_channel_route_max"], "spare group route in the channels",
+                             f"{distance / units:.1f} um by route around the macros ({ROUTE_STEP:g} um grid) from {name} at "
+                             f"({inside[name][0] / units:.2f}, {inside[name][1] / units:.2f}) to group {target}, "
+                             f"at most {figures['spare_channel_route_max']:.0f} um")
 
     # Routing layers
     limits = tomllib.load(open(args.limits, "rb"))
@@ -419,6 +625,8 @@ def main():
     result.check(all(layer in order and order.index(layer) <= order.index(top) for layer in design["special_layers"]),
                  "supply wires under the top layer", " ".join(sorted(design["special_layers"])))
 
+    for line in result.notes:
+        print(f"note  {line}")
     for line in result.passed:
         print(f"pass  {line}")
     for line in result.failures:

@@ -3,7 +3,8 @@ include tools/checks_tools.mk
 
 # Inputs of each check, by release
 # RELEASE=1.1 reads the ECO's database, netlists and sign-off run. Release 1.2 is that database with its own
-# sign-off run and bench list. Any input can also be set on its own.
+# sign-off run and bench list. Release 1.3 is the spare ECO's layout with release 1.2's chains, netlists and bench
+# list, and its floorplan check also measures the spare groups. Any input can also be set on its own.
 RELEASE ?= 1.0
 ifeq ($(RELEASE),1.0)
 SIGNOFF_FULL ?= $(SIGNOFF_OUT)/full
@@ -39,8 +40,21 @@ FOUR_STATE_DESIGN ?= $(BUILD)/eco2/design.json
 FOUR_STATE_NETLIST ?= $(BUILD)/eco1/synth/$(TOP).v
 ROUTED_DEF ?= $(BUILD)/eco1/final/$(TOP).def
 IR_EM_OUT ?= $(BUILD)/eco2/ir_em
+else ifeq ($(RELEASE),1.3)
+SIGNOFF_FULL ?= $(SIGNOFF_OUT)/eco3_full
+CHECKS_OUT ?= $(BUILD)/eco3/checks
+FLOORPLAN_DEF ?= $(BUILD)/eco3/final/$(TOP).def
+FLOORPLAN_SCAN_REPORT ?= $(BUILD)/eco1/final/scan_chains.rpt
+FLOORPLAN_SPARES ?= eco/spare_settings.tcl
+SCAN_NETLIST ?= $(BUILD)/eco3/final/$(TOP).v
+SCAN_REPORT ?= $(BUILD)/eco1/final/scan_chains.rpt
+CAPTURE_SCAN_REPORT ?= $(BUILD)/eco1/final/scan_chains.rpt
+FOUR_STATE_DESIGN ?= $(BUILD)/eco2/design.json
+FOUR_STATE_NETLIST ?= $(BUILD)/eco1/synth/$(TOP).v
+ROUTED_DEF ?= $(BUILD)/eco3/final/$(TOP).def
+IR_EM_OUT ?= $(BUILD)/eco3/ir_em
 else
-$(error RELEASE is 1.0, 1.1 or 1.2, not '$(RELEASE)')
+$(error RELEASE is 1.0, 1.1, 1.2 or 1.3, not '$(RELEASE)')
 endif
 FOUR_STATE_RTL ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(FOUR_STATE_DESIGN))
 ROUTED_SPEF ?= $(wildcard $(SIGNOFF_FULL)/parasitics/slow_1p08V_125C.spef)
@@ -52,7 +66,7 @@ SRAM_CASES = tests/cases/sram_access
 # Power window of the release run's workload, as its power check read it
 SRAM_WINDOW ?= 495751 875301
 
-.PHONY: checks checks-faults scan-shift four-state clock-tree supply-current ir-em-report sram-power capture-sim capture-sim-faults
+.PHONY: checks checks-faults scan-shift four-state clock-tree supply-current ir-em-report sram-power capture-sim capture-sim-faults spare-check-faults
 
 checks: scan-shift four-state clock-tree supply-current
 
@@ -61,7 +75,8 @@ checks: scan-shift four-state clock-tree supply-current
 release_stage = $(if $(filter $(2)/%,$(1)),$(3))
 
 # Floorplan check, for the Makefile's check-floorplan
-check_floorplan = python3 scripts/check_floorplan.py $(FLOORPLAN_DEF) --settings flow/settings.tcl --scan-report $(FLOORPLAN_SCAN_REPORT)
+check_floorplan = python3 scripts/check_floorplan.py $(FLOORPLAN_DEF) --settings flow/settings.tcl --scan-report $(FLOORPLAN_SCAN_REPORT) \
+	$(if $(FLOORPLAN_SPARES),--spares $(FLOORPLAN_SPARES))
 check-floorplan: $(call release_stage,$(FLOORPLAN_DEF) $(FLOORPLAN_SCAN_REPORT),$(BUILD)/place,$(BUILD)/place/place.odb)
 
 scan-shift: $(call release_stage,$(SCAN_NETLIST) $(SCAN_REPORT),$(BUILD)/place,$(BUILD)/place/place.odb)
@@ -164,3 +179,17 @@ capture-sim-faults:
 	@for fault in link data protocol; do \
 	    $(call expect_failure,$(capture_sim) --patterns $(NUM_THREADS) --out $(CAPTURE_OUT)/fault_$$fault --fault $$fault,capture_$$fault); \
 	done
+
+# A spare taken out of the layout, and one spare flop's clock pin moved onto a core clock leaf, on release 1.3
+# Each run must also fail on the check that the fault aims at, not on a missing input.
+expect_reason = grep -q '$(1)' $(CHECKS_OUT)/faults/$(2).txt || { echo "$(2): failed, but not on '$(1)'"; exit 1; }
+
+spare-check-faults:
+	$(if $(filter 1.3,$(RELEASE)),,$(error spare-check-faults runs on release 1.3, not '$(RELEASE)'))
+	@mkdir -p $(CHECKS_OUT)/faults
+	@$(call expect_failure,$(check_floorplan) --inject spares_removed,floorplan_spares_removed)
+	@$(call expect_reason,^FAIL  spare groups: 0 groups,floorplan_spares_removed)
+	@$(call expect_failure,$(check_floorplan) --inject spare_clocked,floorplan_spare_clocked)
+	@$(call expect_reason,^FAIL  every scan flop on a chain: 1 of,floorplan_spare_clocked)
+	@$(call expect_failure,$(capture_sim) --patterns $(NUM_THREADS) --out $(CAPTURE_OUT)/fault_spare_clocked --fault spare_clocked,capture_spare_clocked)
+	@$(call expect_reason,^CAPTURE SIM FAIL: 1 flops on no chain,capture_spare_clocked)
