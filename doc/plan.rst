@@ -818,6 +818,272 @@ straps take about a fifth of that layer's horizontal tracks. The
 sign-off limit is 1.6% at the peak workload's measured power, which is 2% at
 1.25 times that power, since static drop scales with current.
 
+Spare cells
+-----------
+
+Releases 1.0 to 1.2 hold no spare cells, so a fix after the base layers are
+made would need every mask again. Release 1.3 is a base-layer revision that
+adds groups of spare cells to release 1.2's routed layout, which is release
+1.1's, and changes nothing else. It is an ECO (``eco/eco3.tcl``), so every
+release cell keeps its name, place and connections, the clock tree stays as
+built and no timing is closed again. The next fix can then be metal-only.
+
+Group
+~~~~~
+
+Each group holds 18 cells with every input tied low by the group's own tie
+cell and every output left open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Count
+     - Use in a later ECO
+   * - ``sg13g2_inv_2``, ``sg13g2_nand2_2``, ``sg13g2_nor2_2``
+     - 2 each
+     - logic at drive 2
+   * - ``sg13g2_a21oi_2``, ``sg13g2_mux2_2``
+     - 1 each
+     - logic at drive 2
+   * - ``sg13g2_o21ai_1``, ``sg13g2_xor2_1``
+     - 1 each
+     - logic, at drive 1 because the library has no drive-2 cell
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - a new state bit, the resettable scan flop that the design uses
+   * - ``sg13g2_buf_2``
+     - 1
+     - a new branch of a full clock leaf
+   * - ``sg13g2_buf_2``
+     - 2
+     - a new branch of a full reset or ``scan_en`` net
+   * - ``sg13g2_antennanp``
+     - 1
+     - antenna repair, which a metal-only change cannot otherwise add
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 1 each
+     - the tie net of the group, and a constant 1 for an ECO
+
+A group takes 290.3 um2. Clock leaves, reset nets and ``scan_en`` nets are all
+built to the fanout limit of 8, so a new flop on a full net needs a buffer,
+which a metal-only change cannot add. Every clock leaf of the release is
+driven by a ``buf_2``, so the spare clock buffer is the same cell and adds the
+same delay to the sinks moved onto it. The reset and ``scan_en`` leaves are
+driven mostly by ``buf_1``, and their spares are ``buf_2`` for the longer wire. The tie-low cell drives 35 inputs
+(the diode included). The fanout limit does not apply to a tie net, and the
+tie cell has no capacitance limit. The tie nets run on Metal2 and Metal3, the
+flow's lowest signal layers.
+
+Names start with ``spare_`` and give the group's grid position, for example
+``spare_x05_y06_nand2_1`` and the tie net ``spare_x05_y06_tie0``.
+
+Grid
+~~~~
+
+The core is 1,784.16 um square. Groups stand on a grid of 12 by 12 points at a
+pitch of 148.68 um, 144 points, each at the centre of its square. The stage
+reads the whitespace from the filler cells of release 1.2's database and packs
+the group into the free runs of the rows within 30 um east and west of the
+point and 8 um north and south, widest cells first, each cell as close to the
+point as it fits. A row away from the point costs four times its distance, so
+the group keeps to few rows. A point that falls into a macro, its halo, a
+macro-pin channel or the soft channel, or where the group does not fit, moves
+to the nearest place within 50 um (on a 5 um lattice) where it fits outside
+every zone, or it is dropped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid points
+     - Count
+   * - kept at the point
+     - 46
+   * - moved, the group did not fit at the point (up to 29 um)
+     - 55
+   * - moved out of a macro halo (up to 36 um)
+     - 4
+   * - dropped inside a macro (``accum_0``, ``accum_1``, ``accum_2`` 4 each, ``meas_fifo`` 5, ``hop_table`` 3)
+     - 20
+   * - dropped in a macro halo
+     - 9
+   * - dropped in the accumulation channel
+     - 4
+   * - groups
+     - 111
+
+The loop state channel and the soft channel hold no grid point on this grid,
+since the nearest row of points (at 1,924.02 and 2,072.70 um from the die
+edge) falls into the halos of loop state B and loop state A. Whitespace in the
+release is fragmented (runs of 17 um, the length of a spare flop, make up half
+of it), so a group spreads over three or four rows and 30 to 60 um rather than
+one or two rows.
+
+That gives 1,998 cells and 32,224 um2. Utilization, cells and macros over the
+core, rises from 57.2% to 58.2% (floorplan check on releases 1.2 and 1.3).
+
+Reach
+~~~~~
+
+The floorplan check measures, on release 1.3's DEF, the largest Manhattan
+distance from any logic cell outside the channels to the nearest group and to
+the nearest spare flop, and the largest distance by route from a logic cell
+inside a channel, around the macros, since no signal layer crosses them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reach
+     - Measured
+     - Held to
+   * - logic cell outside the channels to the nearest group
+     - 162.4 um
+     - 165 um
+   * - logic cell outside the channels to the nearest spare flop
+     - 170.9 um
+     - 175 um
+   * - logic cell inside a channel to the nearest group, by route
+     - 874.0 um
+     - 875 um
+
+The farthest cell outside the channels is a read data register of the
+accumulation manager just east of the accumulation channel, whose own grid
+points and those over ``accum_2`` are dropped. The farthest by route stands
+at the east end of the loop state channel, which opens only to the west, so
+its route runs about 780 um west along the channel to pass the macros. Half the grid
+pitch in each direction would give 149 um, so the dropped points cost about
+14 um of reach. Distances run from cell centre to the centre of the group.
+
+The check fails where a later layout exceeds these figures or holds fewer than
+111 groups (``eco/spare_settings.tcl``).
+
+ECO wire delay
+~~~~~~~~~~~~~~
+
+A spare put into a path costs the old driver the added wire and the spare's
+input, then the spare's own delay driving the wire back to the old load. We
+take both wires at the reach, with Metal2's resistance and Metal3's
+capacitance from the kit's wire values, an old drive-1 driver (``nand2_1`` or
+``buf_1`` at 0.1 to 0.2 ns input slew) and 5 fF of load, and interpolate the
+slow corner's Liberty tables (``scripts/spare_budget.py``, worst case shown).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare
+     - 150 um (ns)
+     - 300 um (ns)
+     - 800 um (ns)
+   * - ``inv_2``
+     - 0.495
+     - 0.909
+     - 2.371
+   * - ``nand2_2``
+     - 0.566
+     - 1.012
+     - 2.608
+   * - ``nor2_2``
+     - 0.607
+     - 1.063
+     - 2.725
+   * - ``a21oi_2``
+     - 0.620
+     - 1.082
+     - 2.747
+   * - ``mux2_2``
+     - 0.715
+     - 1.053
+     - 2.287
+   * - ``xor2_1``
+     - 0.804
+     - 1.360
+     - 3.403
+   * - ``o21ai_1``
+     - 0.831
+     - 1.457
+     - 3.699
+   * - ``nand2_1``, for comparison
+     - 0.676
+     - 1.212
+     - 3.147
+
+About 0.25 ns of each figure is the old driver's, whatever the spare, so drive
+2 saves only 0.1 ns a gate over drive 1. Against the worst setup slack of each
+unit at the slow corner (release 1.2's routed layout with its sign-off
+parasitics, ``scripts/unit_slack.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Worst setup slack (ns)
+   * - accumulation manager
+     - 0.802
+   * - measurement FIFO
+     - 0.931
+   * - loop processor
+     - 0.998
+   * - lanes
+     - 1.070
+   * - registers
+     - 1.090
+   * - hop scheduler with the time base
+     - 1.190
+   * - sample interface, clocks and resets, SPI
+     - 2.24 and more
+
+One drive-2 spare at 150 um fits the worst path of every unit. Two in series
+fit none but the hop scheduler's, and only as inverters or NAND2 gates. The
+drive-1 ``o21ai_1`` and ``xor2_1`` do not fit the accumulation manager's worst
+path. From inside a channel (300 um and more) a spare fits only where the path
+has over 1 ns to spare. Most paths have far more slack than their unit's
+worst, but a later ECO times its own path before it is taped out.
+
+Using a spare
+~~~~~~~~~~~~~
+
+A metal-only ECO changes only wires and vias. To use a logic spare, its inputs
+are cut from the tie net where the Metal2 or Metal3 branch reaches them and
+wired to the new signals, and its output is wired to the load. The tie-high
+cell's open output gives a constant 1. A spare flop needs five connections:
+
+- ``CLK`` to the nearest clock leaf of its domain with a free load, which the
+  ECO 3 report lists for every group (core clock at most 123 um, median 6 um),
+  or one sink of a full leaf moves onto the group's ``buf_8`` together with
+  the new flop, and that leaf is timed again
+- ``RESET_B`` to the nearest reset net with a free load (at most 134 um) or
+  through a spare ``buf_4``
+- ``SCE`` to the nearest ``scan_en`` net with a free load (at most 156 um) or
+  through the other ``buf_4``
+- ``SCD`` and ``Q`` into a chain between two neighbouring flops, which changes
+  the chain's length and the test patterns
+- ``D`` from the new logic
+
+The sample and SPI clocks reach few groups closely (medians of 506 and 926 um),
+so a new flop in those domains usually needs the spare clock buffer on a
+moved sink. A new wire longer than the antenna rule allows gets the group's
+diode on the gate that it drives.
+
+Spare flops are held in reset with a constant clock and stand on no chain. The
+floorplan check and the capture simulation skip only flops whose clock pin is
+tied to a constant and report how many, so a spare that an ECO brings into
+use must join a chain or those checks fail.
+
+Cost
+~~~~
+
+The spares switch never, so they add only leakage. At the slow corner (125 C)
+a group leaks 17.0 nW by the Liberty's average over input states and the 111
+groups 1.89 uW, 2.5% of the standard cells' 76.3 uW there. At typical
+they add 0.43 uW to the sign-off power check's 17.7 uW (2.4%). With every
+input low they leak less than the average. The supply current of the spares'
+leakage is 1.7 uA at 1.08 V, 0.003% of the peak workload's core current of
+52 mA, so the drop and current density figures do not change measurably.
+
+The figures in this section come from ``make eco3-plan`` and ``make
+spare-budget`` at commit bdb4c23, and the reach from the floorplan check on
+that commit's ECO 3 layout.
+
 Sign-off
 --------
 
