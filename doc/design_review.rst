@@ -323,3 +323,100 @@ failed, two of them serious.
        (``setup_slack_capture_slow_1p08V_125C_ns`` at least 0), which fails
        where no capture mode is timed.
      - sign-off of ``plr_chip_eco2``, goals check
+
+Spare cells (release 1.3)
+-------------------------
+
+Release 1.3 adds spare cell groups by ECO to release 1.2's layout (Lensing-PLR
+plan, Spare cells). Its plan was reviewed from the requirements, the plan's
+spare cell section, the locked limits and the signed-off chip's floorplan,
+clock tree, ECO scripts, own checks and run records. Nine cases failed, five of them serious.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 36 12
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 33
+     - The spare flops stand on no chain. The floorplan check failed when any
+       scan flop was on no chain, and the capture simulation stopped before it
+       simulated, so release 1.3 would fail both although no release figure
+       changes.
+     - serious
+     - Both checks skip only flops whose clock pin is tied to a constant, and
+       report the count, never by name. A spare that an ECO brings into use
+       must join a chain.
+     - floorplan check and capture simulation on release 1.3, each seen
+       failing on a spare flop that is clocked but on no chain
+   * - 34
+     - A listing that matches nothing fails the sign-off run. Tied spares'
+       constant outputs are no structure finding, and the frozen check does
+       not count fill cells (release 1.1 took out 317 and listed none), so an
+       allowance for the spares or an exception for fillers would fail.
+     - serious
+     - Neither is listed. The frozen table excepts only what the command
+       reports as changed, the 222 spare flops, which it counts as added to
+       the logic and the clock tree.
+     - sign-off of ``plr_chip_eco3``, structure and frozen checks
+   * - 35
+     - Routing the tie nets moves other wires. The spares stand where release
+       wires pass over filled whitespace, and each group has 36 pins to reach,
+       so a goal on rerouted nets from the tie nets alone would fail.
+     - serious
+     - The goal is derived from release 1.1's ratio of rerouted nets, taken
+       per new pin, since a tie net joins ten times as many pins as release
+       1.1's new nets did.
+     - goals of ``plr_chip_eco3``
+   * - 36
+     - A spare flop cannot join a full net by metal alone. Clock leaves,
+       reset nets and ``scan_en`` nets carry the fanout limit of 8, and a
+       metal-only change cannot add a buffer.
+     - serious
+     - Each group holds a spare clock buffer and two spare buffers, and the
+       ECO 3 report lists for each group the nearest clock leaf of each
+       domain, reset net and ``scan_en`` net with a free load, with its
+       distance.
+     - ECO 3 report, and its table in the integration notes
+   * - 37
+     - Drive-1 logic spares do not carry the planned wire. A drive-1 NAND2
+       150 um away on the worst path costs about 0.6 ns against 0.802 ns of
+       slack, so two cannot be taken.
+     - serious
+     - Logic spares are drive 2 where the library has it, and the ECO wire
+       delay is derived from the slow-corner Liberty tables against each
+       unit's worst slack. Drive 2 saves only about 0.1 ns a gate, so one
+       spare, not two, fits the worst path.
+     - plan (Spare cells, ECO wire delay), from ``make spare-budget``
+   * - 38
+     - The plan's counts assumed every grid point. On the real floorplan part
+       of the 144 points fall into macros, halos and channels.
+     - minor
+     - The plan counts from the real floorplan: 33 points dropped, 111 groups,
+       1,998 cells, each drop with its reason in the ECO 3 report.
+     - ``make eco3-plan``, floorplan check's group count on release 1.3
+   * - 39
+     - Points in the soft channel between loop state B and the FIFO would put
+       a group where the floorplan keeps logic out.
+     - minor
+     - The soft channel is a zone like the macro-pin channels, and a point in
+       it moves out or drops. This grid puts no point there.
+     - ``make eco3-plan``
+   * - 40
+     - Within 150 um of a group does not hold by route inside the macro
+       channels, where no signal layer crosses the macros.
+     - minor
+     - The plan gives the distance by route from the channels, and the
+       floorplan check measures it on every release 1.3 layout.
+     - floorplan check on release 1.3
+   * - 41
+     - The tie nets were planned on Metal1, which the flow does not route, and
+       a metal-only change cannot add an antenna diode.
+     - minor
+     - Tie nets run on Metal2 and Metal3, the lowest signal layers, and each
+       group holds a diode cell.
+     - ECO 3 report (router and antenna violations), sign-off of
+       ``plr_chip_eco3``, antenna check

@@ -721,6 +721,94 @@ release 1.0's in ``build/handoff``, the same set of files, each read back.
 The read-back passed for both releases, with the model, the flat netlist and
 sign-off within 10 ps at every port that no path exception governs.
 
+Spare cells (release 1.3)
+-------------------------
+
+Release 1.3 is release 1.2 with 111 groups of spare cells added to its layout,
+so that a later fix can be made in the metal layers alone. Nothing else
+changed: every release cell keeps its name, place and connections, and ports,
+pins, pin order, outline, placement, clock tree and logic are held to release
+1.2's by the sign-off command's frozen check. The timing, power and drop
+figures are in the before-and-after table of the release 1.3 run record
+(``runs/signoff_eco3.rst``).
+
+Each group holds these cells, all named ``spare_xII_yJJ_`` after the group's
+grid position (for example ``spare_x05_y06_nand2_1``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Names
+     - Count
+   * - ``sg13g2_inv_2``
+     - ``inv_0``, ``inv_1``
+     - 2
+   * - ``sg13g2_nand2_2``
+     - ``nand2_0``, ``nand2_1``
+     - 2
+   * - ``sg13g2_nor2_2``
+     - ``nor2_0``, ``nor2_1``
+     - 2
+   * - ``sg13g2_a21oi_2``
+     - ``aoi21``
+     - 1
+   * - ``sg13g2_o21ai_1``
+     - ``oai21``
+     - 1
+   * - ``sg13g2_mux2_2``
+     - ``mux2``
+     - 1
+   * - ``sg13g2_xor2_1``
+     - ``xor2``
+     - 1
+   * - ``sg13g2_sdfrbpq_1``
+     - ``flop_0``, ``flop_1``
+     - 2
+   * - ``sg13g2_buf_2``, clock branch
+     - ``clkbuf``
+     - 1
+   * - ``sg13g2_buf_2``, reset or ``scan_en`` branch
+     - ``buf_0``, ``buf_1``
+     - 2
+   * - ``sg13g2_antennanp``
+     - ``diode``
+     - 1
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - ``tielo``, ``tiehi``
+     - 1 each
+
+Every input, the diode's included, is tied to the group's tie-low cell on the
+net ``spare_xII_yJJ_tie0``, routed on Metal2 and Metal3 inside the group.
+Outputs, and the tie-high cell's, are open. ``doc/spare_groups.csv`` lists
+every group with its place, its two flops, and the nearest clock leaf of each
+domain, reset net and ``scan_en`` net that still has a free load, with the
+Manhattan distance (``make spare-table`` writes it from the ECO 3 report).
+Groups stand about 149 um apart. Inside the loop state channel and the
+accumulation channel the distance by route is longer, and the plan gives it
+(Lensing-PLR plan, Spare cells).
+
+To bring a logic spare into use, cut its inputs from the tie net and wire them
+and its output in Metal2 and above. The spare flops are held in reset with a
+constant clock and stand on no scan chain. A flop brought into use needs its
+clock from a leaf of its domain with a free load, or from the group's
+``clkbuf`` with one sink of a full leaf moved onto it, and that leaf timed
+again. Its reset and scan enable come from the nets listed, or through a spare
+``buf``. It must join a scan chain between two neighbouring flops, because the
+floorplan check and the capture simulation skip only flops whose clock is
+tied, and fail on any other flop that is on no chain. The chain then grows by
+one flop, and the tester's shift count for it changes. A long new wire can
+take the group's diode on the gate that it drives.
+
+One spare at drive 2 costs 0.50 to 0.72 ns at the slow corner when it stands
+150 um from its path, against a worst setup slack of 0.802 ns in the
+accumulation manager and about 1 ns in the other control units, so a path
+near its unit's worst takes one spare, not two. A later ECO times its paths
+before it is taped out.
+
+``make handoff`` writes release 1.3's views into ``build/handoff_eco3``, in
+``func``, ``shift`` and ``capture``, each read back.
+
 Known weaknesses
 ----------------
 
