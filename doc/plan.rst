@@ -1094,6 +1094,11 @@ also ``capture``, at the kit's slow
 corner and hold at every corner. Setup uncertainty is 3% of each period and
 hold uncertainty 50 ps.
 
+From release 1.3 the sign-off also holds ports, pins, pin order, outline,
+placement, clock tree and logic to release 1.2's final layout, except the
+spare flops, which it counts as added. The ECO's goals bound the cells added
+and removed and the nets rerouted.
+
 .. list-table::
    :header-rows: 1
 
