@@ -198,3 +198,17 @@ read back release 1.2's views, and the read-back passed. The netlist with the
 run's SPEF gave the sign-off slacks of all three modes at every corner to
 0.1 ps, for example capture setup 6.6938 ns and hold 0.2287 ns at the slow
 corner.
+
+Release 1.3
+-----------
+
+Release 1.3 is the spare ECO's layout, so its views are written from
+``$(BUILD)/eco3/final`` with the SPEF of its own sign-off run
+(``$(SIGNOFF_OUT)/eco3_full``) into ``$(BUILD)/handoff_eco3``, with the same
+three SDC files as release 1.2. ``make handoff-release RELEASE=1.3`` makes that
+release's alone. The read-back finds 1,908 drivers without parasitics, where
+release 1.2 had 132. The other 1,776 are the spares' open outputs, which have
+no wire to extract. After the release 1.3 run the read-back passed, with the
+netlist and the run's SPEF giving the sign-off slacks of all three modes at
+every corner to 0.1 ps, for example ``func`` setup 0.8027 ns and capture setup
+6.6920 ns at the slow corner.

@@ -191,3 +191,12 @@ Utilization is cell area over core area.
      - 0 (sign-off DRC 0)
      - 57.2%
      - ``signoff_eco2.rst``
+   * - release 1.3 run, spare groups added to release 1.2's layout
+     - sign-off
+     - 0.803
+     - 0
+     - 0.062
+     -
+     - 0 (sign-off DRC 0)
+     - 58.2%
+     - ``signoff_eco3.rst``

@@ -53,3 +53,21 @@ plr_chip_eco2,setup_slack_ns,0.802074
 plr_chip_eco2,synth_cells,50662
 plr_chip_eco2,timed_endpoints,111288
 plr_chip_eco2,wire_length_um,4.52733e+06
+plr_chip_eco3,bench_channel_updates_per_sample,16
+plr_chip_eco3,bench_cycles_per_sample,4
+plr_chip_eco3,bench_nco_update_cycles,46
+plr_chip_eco3,bench_tracking_end_ns,875301
+plr_chip_eco3,bench_tracking_start_ns,495751
+plr_chip_eco3,cell_area_um2,1.3932e+06
+plr_chip_eco3,core_area_um2,3.18323e+06
+plr_chip_eco3,die_area_um2,6.2997e+06
+plr_chip_eco3,excepted_endpoints,28499
+plr_chip_eco3,exceptions,22
+plr_chip_eco3,hold_slack_ns,0.062087
+plr_chip_eco3,max_delays_ns,74.036
+plr_chip_eco3,period_ns,7.518
+plr_chip_eco3,power_mw,62.5868
+plr_chip_eco3,setup_slack_ns,0.802727
+plr_chip_eco3,synth_cells,50662
+plr_chip_eco3,timed_endpoints,111288
+plr_chip_eco3,wire_length_um,4.54012e+06
