@@ -261,6 +261,12 @@ What failed or went unchecked
   values (``runs/spare_budget.txt``). Neither was simulated.
 - No spare was brought into use, so no metal-only change was tried on this
   layout.
+- The planted layout without groups fails the reach checks only because no
+  group is left. Each reach limit was seen to fail on its own only by hand,
+  with the limits set just under the measured figures, not by a make target.
+- The planted faults pick their spare flop by name, and the capture fault
+  moves it onto the first core clock leaf by name, not the nearest. The skip
+  rule itself reads only the clock pin's driver.
 - The earlier releases were not signed off again in this run. Their
   configurations run by ``make signoff-release-1.0`` to ``-1.2``.
 - Open from release 1.2: mutant survivor 103, the capture simulation's SRAM
