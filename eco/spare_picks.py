@@ -1,0 +1,432 @@
+#!/usr/bin/env python3
+"""Spare picks of release 1.4, chosen once from release 1.3's netlist, layout and slow-corner slack."""
+import argparse
+import random
+import re
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from transplant import Netlist, read_liberty  # noqa: E402
+
+REGS = "u_core.u_regs."
+WIDTH = 4096
+MASK = (1 << WIDTH) - 1
+
+# Plan's cost of one drive-2 spare 150 um from its path, slow corner
+SPARE_REACH_UM = 150.0
+SPARE_DELAY_NS = 0.72
+
+
+def fail(message):
+    sys.exit(f"spare picks: {message}")
+
+
+class Simulator:
+    """Bit-parallel values of combinational nets over chosen and random register outputs."""
+
+    def __init__(self, netlist, functions, sequential, fill):
+        self.fill = fill
+        self.netlist = netlist
+        self.functions = functions
+        self.sequential = sequential
+        self.values = {}
+        self.random = random.Random(1)
+        self.code = {}
+
+    # Uniform draws miss rare states such as a saturated count, so each search also runs with
+    # register outputs mostly 1 and mostly 0, and only what holds in all three is taken.
+    def draw(self):
+        words = [self.random.getrandbits(WIDTH) for _ in range(4)]
+        if self.fill == "ones":
+            return words[0] | words[1] | words[2] | words[3]
+        if self.fill == "zeros":
+            return words[0] & words[1] & words[2] & words[3]
+        return words[0]
+
+    def exhaustive(self, nets):
+        copies = WIDTH >> len(nets)
+        for index, net in enumerate(nets):
+            value = 0
+            for pattern in range(1 << len(nets)):
+                if pattern >> index & 1:
+                    value |= ((1 << copies) - 1) << (pattern * copies)
+            self.values[net] = value
+
+    def combinational(self, instance, pin):
+        master = self.netlist.instances[instance][0]
+        return master not in self.sequential and (master, pin) in self.functions
+
+    def value(self, net, overrides=None, memo=None):
+        if overrides is None and net in self.values:
+            return self.values[net]
+        if memo is not None and net in memo:
+            return memo[net]
+        if net in ("1'b0", "1'b1"):
+            return MASK if net == "1'b1" else 0
+        driver = self.netlist.driver.get(net)
+        if driver is None or not self.combinational(*driver):
+            if net not in self.values:
+                self.values[net] = self.draw()
+            return self.values[net]
+        instance, out_pin = driver
+        master, pins = self.netlist.instances[instance]
+        inputs = {}
+        for pin, input_net in pins.items():
+            if pin == out_pin or input_net is None:
+                continue
+            if overrides and (instance, pin) in overrides:
+                inputs[pin] = overrides[(instance, pin)]
+            else:
+                inputs[pin] = self.value(input_net, overrides, memo)
+        result = eval(self.function(master, out_pin), {}, inputs) & MASK
+        if overrides is None:
+            self.values[net] = result
+        elif memo is not None:
+            memo[net] = result
+        return result
+
+    def function(self, master, pin):
+        if (master, pin) not in self.code:
+            text = re.sub(r"\)\s*\(", ")&(", self.functions[(master, pin)])
+            self.code[(master, pin)] = compile(text, master, "eval")
+        return self.code[(master, pin)]
+
+    def cone(self, net):
+        found = []
+        seen = set()
+        stack = [net]
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            driver = self.netlist.driver.get(current)
+            if driver is None or not self.combinational(*driver):
+                continue
+            found.append(driver[0])
+            for pin, input_net in self.netlist.instances[driver[0]][1].items():
+                if pin != driver[1] and input_net and not input_net.startswith("1'b"):
+                    stack.append(input_net)
+        return found
+
+    def endpoints(self, instance):
+        """Sequential and macro pins in the fan-out of one gate."""
+        found = set()
+        seen = set()
+        stack = [instance]
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            master, pins = self.netlist.instances[current]
+            for pin, net in pins.items():
+                if net is None or (master, pin) not in self.functions:
+                    continue
+                for load, load_pin in self.netlist.loads[net]:
+                    if self.combinational(load, self.output_pin(load)):
+                        stack.append(load)
+                    else:
+                        found.add((load, load_pin))
+        return found
+
+    def fanout_nets(self, net):
+        found = set()
+        stack = [net]
+        while stack:
+            current = stack.pop()
+            if current in found:
+                continue
+            found.add(current)
+            for load, _ in self.netlist.loads[current]:
+                out_pin = self.output_pin(load)
+                if out_pin and self.combinational(load, out_pin):
+                    stack.append(self.netlist.instances[load][1][out_pin])
+        return found
+
+    def output_pin(self, instance):
+        master, pins = self.netlist.instances[instance]
+        for pin in pins:
+            if (master, pin) in self.functions:
+                return pin
+        return None
+
+
+def register(netlist, name):
+    for instance, (master, pins) in netlist.instances.items():
+        if instance == name or instance.startswith(name + "$"):
+            return instance, pins
+    fail(f"no register {name} in the netlist")
+
+
+def equal_nets(simulator, target, scope):
+    """Nets whose value equals the target, driver first, then buffered copies."""
+    found = []
+    for net, (instance, pin) in simulator.netlist.driver.items():
+        if not scope(instance):
+            continue
+        if simulator.value(net) == target:
+            found.append(net)
+    return sorted(found)
+
+
+def read_positions(def_path, names):
+    """Placement of the named instances, in um."""
+    positions = {}
+    units = 1000
+    pattern = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s+\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+    with open(def_path) as stream:
+        for line in stream:
+            match = re.match(r"UNITS DISTANCE MICRONS (\d+)", line)
+            if match:
+                units = int(match.group(1))
+            match = pattern.match(line)
+            if match and match.group(1).replace("\\", "") in names:
+                positions[match.group(1).replace("\\", "")] = (int(match.group(3)) / units, int(match.group(4)) / units)
+    return positions
+
+
+def read_spares(report_path):
+    """Spare cells by group, with master and place, from the ECO 3 report."""
+    groups = {}
+    group = None
+    for line in Path(report_path).read_text().splitlines():
+        match = re.match(r"\s+group (\S+) at", line)
+        if match:
+            group = match.group(1)
+            groups[group] = {}
+            continue
+        match = re.match(r"\s+(spare_\S+) (\S+) \(([-\d.]+), ([-\d.]+)\)", line)
+        if match and group:
+            groups[group][match.group(1)] = (match.group(2), float(match.group(3)), float(match.group(4)))
+    if not groups:
+        fail(f"{report_path} lists no group")
+    return groups
+
+
+def read_used(table_path):
+    """Spares that an earlier release took, from the spare table's used column."""
+    used = set()
+    for line in Path(table_path).read_text().splitlines():
+        if line.startswith("#") or line.startswith("group,"):
+            continue
+        fields = line.split(",")
+        if len(fields) > 16 and fields[16]:
+            used.update(item.split(":")[0] for item in fields[16].split(" "))
+    return used
+
+
+def read_slack(path):
+    slack = {}
+    for line in Path(path).read_text().splitlines():
+        match = re.match(r"SLACK (\S+) (\S+) (\S+)", line)
+        if match:
+            slack[(match.group(1), match.group(2))] = None if match.group(3) == "INF" else float(match.group(3))
+    return slack
+
+
+def search(netlist, functions, sequential, fill):
+    """Nets and pins that the change needs, under one kind of random register state."""
+    simulator = Simulator(netlist, functions, sequential, fill)
+    in_regs = lambda instance: instance.startswith(REGS) or not instance.startswith("u_")  # noqa: E731
+
+    # Register port state, every combination
+    address = [register(netlist, f"{REGS}acc_addr[{bit}]")[1]["Q"] for bit in range(7)]
+    state = [register(netlist, f"{REGS}state[{bit}]")[1]["Q"] for bit in range(2)]
+    write = register(netlist, f"{REGS}acc_write")[1]["Q"]
+    step = register(netlist, f"{REGS}acc_step")[1]["Q"]
+    overflow_instance, overflow_pins = register(netlist, f"{REGS}overflow")
+    simulator.exhaustive(address + state + [write, step, overflow_pins["Q"]])
+    bits = [simulator.values[net] for net in address]
+
+    def address_is(value):
+        word = MASK
+        for index, bit in enumerate(bits):
+            word &= bit if value >> index & 1 else ~bit & MASK
+        return word
+
+    # State codes follow the RTL's enum order: IDLE, SERVE, HOP_WAIT
+    serve = simulator.values[state[0]] & ~simulator.values[state[1]] & MASK
+    id_read = serve & address_is(0x00)
+    write_drops = serve & simulator.values[write] & address_is(0x09)
+
+    decode = equal_nets(simulator, id_read, in_regs)
+    clear = equal_nets(simulator, write_drops, in_regs)
+
+    # Drop strobes: the sample flag register, and the record drop as the overflow flag's next state while it is clear
+    sample_flag = register(netlist, "u_core.u_sample_if.sample_dropped")[1]["Q"]
+    sample_drop = equal_nets(simulator, simulator.value(sample_flag), lambda instance: True)
+    flag = simulator.values[overflow_pins["Q"]]
+    clear_half = ~flag & MASK
+    record_next = simulator.value(overflow_pins["D"]) & clear_half
+    if bin(record_next).count("1") < 16:
+        fail("the overflow flag's next state shows too few record drops to match")
+    behind_flag = simulator.fanout_nets(overflow_pins["Q"])
+    record_drop = sorted(net for net in netlist.driver
+                         if net not in behind_flag and simulator.value(net) & clear_half == record_next)
+    # ID bit 0 loses its term: the one pin whose tie gives the new read value and leaves every other register
+    instance, pins = register(netlist, f"{REGS}rdata[0]")
+    old_value = simulator.value(pins["D"])
+    target = old_value & ~id_read & MASK
+    ties = []
+    for gate in sorted(simulator.cone(pins["D"])):
+        master, gate_pins = netlist.instances[gate]
+        for pin in sorted(gate_pins):
+            if gate_pins[pin] is None or (master, pin) in functions:
+                continue
+            for constant in (0, 1):
+                overrides = {(gate, pin): MASK if constant else 0}
+                if simulator.value(pins["D"], overrides, {}) != target:
+                    continue
+                others = [end for end in simulator.endpoints(gate) if end != (instance, "D")]
+                if any(simulator.value(netlist.instances[end[0]][1][end[1]], overrides, {})
+                       != simulator.value(netlist.instances[end[0]][1][end[1]]) for end in others):
+                    continue
+                ties.append((gate, pin, constant, gate_pins[pin]))
+    return {"decode": decode, "clear": clear, "sample_drop": sample_drop, "record_drop": record_drop, "ties": ties}
+
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", required=True, help="release 1.3's final netlist")
+    parser.add_argument("--def", dest="def_path", required=True, help="release 1.3's final DEF")
+    parser.add_argument("--spares", required=True, help="ECO 3 report")
+    parser.add_argument("--table", required=True, help="spare table with the used column")
+    parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--blocked", help="spares that a trial route could not reach, with the reason")
+    parser.add_argument("--slack", help="slow-corner slack of the changed pins and nets (pick_slack.tcl)")
+    parser.add_argument("--pins", help="write the pins and nets whose slack the picks need, and stop")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    outputs, functions, sequential = read_liberty(args.liberty)
+    netlist = Netlist(args.netlist, outputs)
+    found = [search(netlist, functions, sequential, fill) for fill in ("uniform", "ones", "zeros")]
+    decode, clear, sample_drop, record_drop = (sorted(set.intersection(*(set(run[key]) for run in found)))
+                                               for key in ("decode", "clear", "sample_drop", "record_drop"))
+    ties = [run["ties"] for run in found]
+    ties = [tie for tie in ties[0] if all(tie in other for other in ties[1:])]
+    if not decode:
+        fail("the netlist holds no net for the ID read decode; three spares in series would be needed")
+    if not clear:
+        fail("the netlist holds no net for the DROPS write")
+    if not sample_drop or not record_drop:
+        fail("no net found for the sample or record drop")
+    if not ties:
+        fail("no single pin of ID bit 0's cone can be tied to drop the ID term")
+    tie = ties[0]
+
+    # Changes at register inputs
+    changes = []
+    for field, drop in (("drops_samples", sample_drop), ("drops_records", record_drop)):
+        instance, pins = register(netlist, f"{REGS}{field}[0]")
+        changes.append({"what": f"DROPS.{field[6:].upper()} bit 0 takes the drop in the clear's cycle",
+                        "load": (instance, "D"), "old": pins["D"], "select": clear, "one": drop})
+    instance, pins = register(netlist, f"{REGS}rdata[1]")
+    changes.append({"what": "ID bit 1 reads 1", "load": (instance, "D"), "old": pins["D"], "select": decode,
+                    "one": ["tie1"]})
+
+    if args.pins:
+        with open(args.pins, "w") as stream:
+            for change in changes:
+                stream.write(f"pin {change['load'][0]} {change['load'][1]}\n")
+                for net in change["select"] + (change["one"] if change["one"] != ["tie1"] else []) + [change["old"]]:
+                    stream.write(f"net {net}\n")
+            stream.write(f"pin {tie[0]} {tie[1]}\n")
+            stream.write(f"net {tie[3]}\n")
+        return
+
+    # Nearest group that still holds the cell
+    groups = read_spares(args.spares)
+    used = read_used(args.table)
+    loads = [change["load"][0] for change in changes] + [tie[0]]
+    sources = set()
+    for change in changes:
+        for net in change["select"] + change["one"]:
+            if net in netlist.driver:
+                sources.add(netlist.driver[net][0])
+                sources.update(load for load, _ in netlist.loads[net])
+    places = read_positions(args.def_path, set(loads) | sources)
+    missing = [name for name in loads if name not in places]
+    if missing:
+        fail(f"no place in the DEF for {missing}")
+    slack = read_slack(args.slack) if args.slack else {}
+    taken = set(used)
+    blocked = {}
+    if args.blocked:
+        for line in Path(args.blocked).read_text().splitlines():
+            if line.strip() and not line.startswith("#"):
+                name, reason = line.split(None, 1)
+                blocked[name] = reason
+    taken |= set(blocked)
+
+    def reach(net, place):
+        """Distance from a place to the nearest cell on a net, then the net's slack for ties."""
+        cells = [netlist.driver[net][0]] + [load for load, _ in netlist.loads[net]]
+        distance = min(abs(places[cell][0] - place[0]) + abs(places[cell][1] - place[1]) for cell in cells if cell in places)
+        return (round(distance, 1), -(slack.get(("net", net)) or 0), net)
+
+    def nearest(kind, place):
+        best = None
+        for group, cells in sorted(groups.items()):
+            for name, (master, x, y) in cells.items():
+                if not name.endswith("_" + kind) or name in taken:
+                    continue
+                distance = abs(x - place[0]) + abs(y - place[1])
+                if best is None or distance < best[0]:
+                    best = (distance, group, name)
+        if best is None:
+            fail(f"no group holds a free {kind}")
+        return best
+
+    lines = ["# Spare picks of release 1.4, written once by eco/spare_picks.py from release 1.3's final netlist,",
+             "# DEF, ECO 3 report, slow-corner slack and the spares that a trial route could not reach.",
+             "# eco/eco4.tcl replays them and never chooses again.",
+             "# use SPARE PIN NET: the spare input leaves its tie net for NET",
+             "# drive SPARE PIN NEWNET INSTANCE PIN: the spare output takes over INSTANCE's pin on a new net",
+             "# tie INSTANCE PIN TIECELL NEWNET: the pin leaves its net for the tie cell's output"]
+    report = []
+    for name, reason in sorted(blocked.items()):
+        lines.append(f"# skipped {name}: {reason}")
+    for index, change in enumerate(changes):
+        load, load_pin = change["load"]
+        distance, group, mux = nearest("mux2", places[load])
+        taken.add(mux)
+        tie_cell = f"spare_{group}_tiehi"
+        endpoint_slack = slack.get(("pin", f"{load}/{load_pin}"))
+        cost = SPARE_DELAY_NS * max(1.0, distance / SPARE_REACH_UM)
+        if endpoint_slack is not None and endpoint_slack < cost:
+            fail(f"{load}/{load_pin} has {endpoint_slack:.3f} ns, less than the spare's {cost:.2f} ns at {distance:.0f} um")
+        spare_place = groups[group][mux][1:]
+        select = min(change["select"], key=lambda net: reach(net, spare_place))
+        lines.append(f"# {change['what']}: {group}, {distance:.1f} um from {load}, slack {endpoint_slack} ns"
+                     f" against {cost:.2f} ns")
+        lines.append(f"use {mux} A0 {change['old']}")
+        if change["one"] == ["tie1"]:
+            taken.add(tie_cell)
+            lines.append(f"tie {mux} A1 {tie_cell} eco4_{group}_tie1")
+        else:
+            one = min(change["one"], key=lambda net: reach(net, spare_place))
+            lines.append(f"use {mux} A1 {one}")
+        lines.append(f"use {mux} S {select}")
+        lines.append(f"drive {mux} X eco4_n{index} {load} {load_pin}")
+        report.append((change["what"], group, mux, distance, endpoint_slack, cost))
+
+    gate, pin, constant, net = tie
+    if constant != 1:
+        fail("ID bit 0 needs a tie-low, which the pick list does not take")
+    tie_distance, group, tie_cell = nearest("tiehi", places[gate])
+    lines.append(f"# ID bit 0 reads 0: {gate}/{pin} leaves {net} for tie-high {tie_cell}, {tie_distance:.1f} um")
+    lines.append(f"tie {gate} {pin} {tie_cell} eco4_{group}_tie1")
+    Path(args.out).write_text("\n".join(lines) + "\n")
+    for what, group, mux, distance, endpoint_slack, cost in report:
+        print(f"PICK {mux:28s} {distance:7.1f} um  slack {endpoint_slack} ns  spare cost {cost:.2f} ns  {what}")
+    print(f"PICK {tie_cell:28s} {tie_distance:7.1f} um  tie {gate}/{pin}")
+    print(f"ID read decode nets: {' '.join(decode)}")
+    print(f"DROPS write nets: {' '.join(clear)}")
+
+
+if __name__ == "__main__":
+    main()
