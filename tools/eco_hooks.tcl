@@ -1,0 +1,7 @@
+# Wrappers of the layout tool's own commands for the metal-only change, beside layout_hooks.tcl
+
+# Opens, dead ends and rings of the routed wires, by metal alone
+# OpenROAD: none; the detailed router's own check reports shorts and spacing only.
+proc count_wiring_faults {} {
+    check_wiring
+}
