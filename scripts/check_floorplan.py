@@ -543,10 +543,19 @@ def main():
             boxes = [bbox(cells[n], masters, units) for n in members]
             group_at[tag] = centre((min(b[0] for b in boxes), min(b[1] for b in boxes), max(b[2] for b in boxes), max(b[3] for b in boxes)))
         spare_flops = {n: centre(bbox(cells[n], masters, units)) for tag in groups for n in groups[tag] if n in flops}
+        # A spare is in use once a pin of it joins any net but its group's tie-low net
+        in_use = {}
+        for net, pins in nets.items():
+            for instance, _ in pins:
+                found = SPARE.match(instance)
+                if found and net != f"spare_{found[1]}_tie0":
+                    kind = re.sub(r"_\d+$", "", instance[found.end():])
+                    in_use.setdefault(kind, set()).add(instance)
+        used = ", ".join(f"{len(names)} {kind}" for kind, names in sorted(in_use.items())) or "none"
         if "spare_groups_min" in figures:
             result.check(len(groups) >= figures["spare_groups_min"], "spare groups",
                          f"{len(groups)} groups of {sum(map(len, groups.values()))} cells, {len(spare_flops)} flops, "
-                         f"at least {figures['spare_groups_min']:.0f}")
+                         f"at least {figures['spare_groups_min']:.0f}, in use: {used}")
 
         # Channels as the ECO drew them: macro-pin channels over the x range that the halo boxes share, and the soft channel
         halo = round(float(settings["macro_halo"]) * units)

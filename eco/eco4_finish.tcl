@@ -1,0 +1,99 @@
+# Release 1.4 ECO, second session: the changed nets' routes into the edited database, checks and final views
+set eco_dir [file dirname [file normalize [info script]]]
+source $eco_dir/../flow/corners.tcl
+source $eco_dir/edit_procs.tcl
+source $eco_dir/metal_procs.tcl
+source $eco_dir/metal_settings.tcl
+source $eco_dir/../tools/eco_hooks.tcl
+set eco4 $::env(ECO4)
+set work $eco4/work
+file mkdir $eco4/final
+
+set ::clock_tree_built 1
+read_db $work/edited.odb
+read_corner_libraries [design_macros]
+read_flow_constraints
+source $platform/setRC.tcl
+use_extraction_rules $platform/IHP_rcx_patterns.rules
+set block [eco_block]
+set routed [read_net_routes $work/changed.def]
+puts "eco4: routes of $routed nets read"
+
+# Checks of the wiring
+set wiring_faults [count_wiring_faults]
+with_output_to_variable route_check { report_route_violations $eco4/final/drc.rpt }
+puts $route_check
+if {![regexp {Number of violations = (\d+)} $route_check - route_violations]} { set route_violations "not reported" }
+set antenna_violations [check_antennas -report_file $eco4/final/antenna.rpt]
+
+# Final views
+set final $eco4/final/$top
+write_db $final.odb
+write_def $final.def
+write_verilog -remove_cells [list $bondpad $pad_corner {*}$pad_fillers {*}$filler_masters] $final.v
+file copy -force $::env(ECO4_START_DIE) $eco4/final/die_um
+
+# Wires against release 1.3: rerouted nets and the layers whose shapes changed
+set start [dict create]
+set stream [open $work/start_shapes.txt]
+while {[gets $stream line] >= 0} { dict set start [lindex $line 0] [lindex $line 1] }
+close $stream
+set rerouted {}
+set masks [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    set now [net_shapes $net]
+    set before [expr {[dict exists $start $name] ? [dict get $start $name] : {}}]
+    if {$now eq $before} continue
+    set old [shapes_by_layer $before]
+    set new [shapes_by_layer $now]
+    set layers {}
+    foreach layer [lsort -unique [concat [dict keys $old] [dict keys $new]]] {
+        set a [expr {[dict exists $old $layer] ? [lsort [dict get $old $layer]] : {}}]
+        set b [expr {[dict exists $new $layer] ? [lsort [dict get $new $layer]] : {}}]
+        if {$a ne $b} { lappend layers $layer; dict incr masks $layer }
+    }
+    lappend rerouted [list $name [format %.1f [microns [expr {[$net getWire] eq "NULL" ? 0 : [[$net getWire] getLength]}]]] $layers]
+}
+
+# Report of the change
+set changed {}
+set stream [open $work/changed_nets.txt]
+while {[gets $stream line] >= 0} { lappend changed $line }
+close $stream
+set edits {}
+set stream [open $work/edits.txt]
+while {[gets $stream line] >= 0} { lappend edits $line }
+close $stream
+set layer_order {Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5 TopVia1 TopMetal1 TopVia2 TopMetal2}
+set mask_list [lmap layer $layer_order { expr {[dict exists $masks $layer] ? $layer : [continue]} }]
+set out [open $eco4/final/eco4.rpt w]
+puts $out "edits [llength $edits]"
+foreach line $edits { puts $out "  $line" }
+puts $out "spares used"
+foreach line $edits {
+    lassign [split $line] kind first second third
+    if {$kind in {use drive}} { lappend used $first }
+    if {$kind eq "tie"} { lappend used $third }
+}
+foreach name [lsort -unique $used] {
+    set inst [eco_inst $name]
+    regexp {^spare_(x\d+_y\d+)_} $name - group
+    set pins [lmap iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        format "%s=%s" [[$iterm getMTerm] getName] [$net getName]
+    }]
+    puts $out "  $name [[$inst getMaster] getName] group $group [join $pins { }]"
+}
+puts $out "changed nets [llength $changed]"
+foreach name $changed { puts $out "  $name" }
+puts $out "nets rerouted [llength $rerouted]"
+foreach entry $rerouted { puts $out [format "  %s %s um on %s" [lindex $entry 0] [lindex $entry 1] [join [lindex $entry 2] { }]] }
+puts $out "layers changed [llength $mask_list]: [join $mask_list { }]"
+dict for {layer count} $masks { puts $out "  $layer: $count nets" }
+puts $out "wiring faults $wiring_faults"
+puts $out "route violations $route_violations"
+puts $out "antenna violations $antenna_violations"
+close $out
