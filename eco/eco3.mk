@@ -41,8 +41,8 @@ spare-budget:
 	    openroad -no_init -threads $(NUM_THREADS) -exit scripts/unit_slack.tcl > $(ECO3)/budget/unit_slack.log 2>&1
 	grep -q '^UNIT SLACK DONE' $(ECO3)/budget/unit_slack.log
 
-# Where the groups stand, for the integration notes
+# Where the groups stand and which release used each spare, for the integration notes
 .PHONY: spare-table
 spare-table: doc/spare_groups.csv
-doc/spare_groups.csv: $(ECO3)/final/eco3.rpt scripts/spare_table.py
-	python3 scripts/spare_table.py $< --out $@
+doc/spare_groups.csv: $(ECO3)/final/eco3.rpt scripts/spare_table.py eco/eco4_picks.txt
+	python3 scripts/spare_table.py $< --used 1.4=eco/eco4_picks.txt --out $@

@@ -5,6 +5,7 @@ source $eco_dir/../flow/corners.tcl
 source $eco_dir/edit_procs.tcl
 source $eco_dir/metal_procs.tcl
 source $eco_dir/metal_settings.tcl
+source $eco_dir/../tools/eco_hooks.tcl
 set eco4 $::env(ECO4)
 set work $eco4/work
 file mkdir $work
@@ -114,6 +115,7 @@ foreach name $changed {
 }
 global_route -allow_congestion -verbose
 detailed_route_bounded $metal_route_seconds -verbose 1
+open_wire_rings
 with_output_to_variable route_check { report_route_violations $work/route_drc.rpt }
 puts $route_check
 set antenna_count [check_antennas -report_file $work/antenna.rpt]

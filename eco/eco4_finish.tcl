@@ -20,7 +20,9 @@ set routed [read_net_routes $work/changed.def]
 puts "eco4: routes of $routed nets read"
 
 # Checks of the wiring
-set wiring_faults [count_wiring_faults]
+with_output_to_variable wiring_text { set wiring_faults [count_wiring_faults] }
+puts $wiring_text
+set wiring_lines [lsearch -all -inline -regexp [split $wiring_text "\n"] {^(Loop|Open|Dead|Joint|Ring)}]
 with_output_to_variable route_check { report_route_violations $eco4/final/drc.rpt }
 puts $route_check
 if {![regexp {Number of violations = (\d+)} $route_check - route_violations]} { set route_violations "not reported" }
@@ -94,6 +96,7 @@ foreach entry $rerouted { puts $out [format "  %s %s um on %s" [lindex $entry 0]
 puts $out "layers changed [llength $mask_list]: [join $mask_list { }]"
 dict for {layer count} $masks { puts $out "  $layer: $count nets" }
 puts $out "wiring faults $wiring_faults"
+foreach line $wiring_lines { puts $out "  $line" }
 puts $out "route violations $route_violations"
 puts $out "antenna violations $antenna_violations"
 close $out

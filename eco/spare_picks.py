@@ -13,6 +13,8 @@ REGS = "u_core.u_regs."
 WIDTH = 4096
 MASK = (1 << WIDTH) - 1
 
+RELEASE = "1.4"
+
 # Plan's cost of one drive-2 spare 150 um from its path, slow corner
 SPARE_REACH_UM = 150.0
 SPARE_DELAY_NS = 0.72
@@ -205,16 +207,45 @@ def read_spares(report_path):
     return groups
 
 
-def read_used(table_path):
-    """Spares that an earlier release took, from the spare table's used column."""
+def read_used(table_path, release):
+    """Spares that an earlier release took, from the spare table's used column. This release's own entries
+    are left out, so that the picks come out the same after the table records them."""
     used = set()
     for line in Path(table_path).read_text().splitlines():
         if line.startswith("#") or line.startswith("group,"):
             continue
         fields = line.split(",")
         if len(fields) > 16 and fields[16]:
-            used.update(item.split(":")[0] for item in fields[16].split(" "))
+            for item in fields[16].split(" "):
+                name, _, taken_by = item.partition(":")
+                if taken_by != release:
+                    used.add(name)
     return used
+
+
+LOW_LAYERS = {"Metal1", "Metal2", "Metal3"}
+
+
+def read_layers(def_path, names):
+    """Routing layers of the named nets in the DEF's NETS section."""
+    found = {}
+    section = False
+    current = None
+    with open(def_path) as stream:
+        for line in stream:
+            if line.startswith("NETS "):
+                section = True
+                continue
+            if line.startswith("END NETS"):
+                break
+            if not section:
+                continue
+            match = re.match(r"\s*-\s+(\S+)", line)
+            if match:
+                current = match.group(1).replace("\\", "")
+            if current in names:
+                found.setdefault(current, set()).update(re.findall(r"(?:ROUTED|NEW)\s+(\S+)", line))
+    return found
 
 
 def read_slack(path):
@@ -265,26 +296,7 @@ def search(netlist, functions, sequential, fill):
     behind_flag = simulator.fanout_nets(overflow_pins["Q"])
     record_drop = sorted(net for net in netlist.driver
                          if net not in behind_flag and simulator.value(net) & clear_half == record_next)
-    # ID bit 0 loses its term: the one pin whose tie gives the new read value and leaves every other register
-    instance, pins = register(netlist, f"{REGS}rdata[0]")
-    old_value = simulator.value(pins["D"])
-    target = old_value & ~id_read & MASK
-    ties = []
-    for gate in sorted(simulator.cone(pins["D"])):
-        master, gate_pins = netlist.instances[gate]
-        for pin in sorted(gate_pins):
-            if gate_pins[pin] is None or (master, pin) in functions:
-                continue
-            for constant in (0, 1):
-                overrides = {(gate, pin): MASK if constant else 0}
-                if simulator.value(pins["D"], overrides, {}) != target:
-                    continue
-                others = [end for end in simulator.endpoints(gate) if end != (instance, "D")]
-                if any(simulator.value(netlist.instances[end[0]][1][end[1]], overrides, {})
-                       != simulator.value(netlist.instances[end[0]][1][end[1]]) for end in others):
-                    continue
-                ties.append((gate, pin, constant, gate_pins[pin]))
-    return {"decode": decode, "clear": clear, "sample_drop": sample_drop, "record_drop": record_drop, "ties": ties}
+    return {"decode": decode, "clear": clear, "sample_drop": sample_drop, "record_drop": record_drop}
 
 
 
@@ -306,17 +318,12 @@ def main():
     found = [search(netlist, functions, sequential, fill) for fill in ("uniform", "ones", "zeros")]
     decode, clear, sample_drop, record_drop = (sorted(set.intersection(*(set(run[key]) for run in found)))
                                                for key in ("decode", "clear", "sample_drop", "record_drop"))
-    ties = [run["ties"] for run in found]
-    ties = [tie for tie in ties[0] if all(tie in other for other in ties[1:])]
     if not decode:
         fail("the netlist holds no net for the ID read decode; three spares in series would be needed")
     if not clear:
         fail("the netlist holds no net for the DROPS write")
     if not sample_drop or not record_drop:
         fail("no net found for the sample or record drop")
-    if not ties:
-        fail("no single pin of ID bit 0's cone can be tied to drop the ID term")
-    tie = ties[0]
 
     # Changes at register inputs
     changes = []
@@ -324,24 +331,25 @@ def main():
         instance, pins = register(netlist, f"{REGS}{field}[0]")
         changes.append({"what": f"DROPS.{field[6:].upper()} bit 0 takes the drop in the clear's cycle",
                         "load": (instance, "D"), "old": pins["D"], "select": clear, "one": drop})
-    instance, pins = register(netlist, f"{REGS}rdata[1]")
-    changes.append({"what": "ID bit 1 reads 1", "load": (instance, "D"), "old": pins["D"], "select": decode,
-                    "one": ["tie1"]})
+    # Each changed ID bit takes a MUX2 on the ID read decode, whose other input is the constant it reads
+    for bit, constant in ((0, "tie0"), (1, "tie1")):
+        instance, pins = register(netlist, f"{REGS}rdata[{bit}]")
+        changes.append({"what": f"ID bit {bit} reads {constant[-1]}", "load": (instance, "D"), "old": pins["D"],
+                        "select": decode, "one": [constant]})
 
     if args.pins:
         with open(args.pins, "w") as stream:
             for change in changes:
                 stream.write(f"pin {change['load'][0]} {change['load'][1]}\n")
-                for net in change["select"] + (change["one"] if change["one"] != ["tie1"] else []) + [change["old"]]:
-                    stream.write(f"net {net}\n")
-            stream.write(f"pin {tie[0]} {tie[1]}\n")
-            stream.write(f"net {tie[3]}\n")
+                for net in change["select"] + change["one"] + [change["old"]]:
+                    if net in netlist.driver:
+                        stream.write(f"net {net}\n")
         return
 
     # Nearest group that still holds the cell
     groups = read_spares(args.spares)
-    used = read_used(args.table)
-    loads = [change["load"][0] for change in changes] + [tie[0]]
+    used = read_used(args.table, RELEASE)
+    loads = [change["load"][0] for change in changes]
     sources = set()
     for change in changes:
         for net in change["select"] + change["one"]:
@@ -353,6 +361,7 @@ def main():
     if missing:
         fail(f"no place in the DEF for {missing}")
     slack = read_slack(args.slack) if args.slack else {}
+    layers = read_layers(args.def_path, {net for change in changes for net in change["select"] + change["one"]})
     taken = set(used)
     blocked = {}
     if args.blocked:
@@ -363,10 +372,10 @@ def main():
     taken |= set(blocked)
 
     def reach(net, place):
-        """Distance from a place to the nearest cell on a net, then the net's slack for ties."""
+        """A net that routes anew only on the change's layers first, then the nearest, then the one with most slack."""
         cells = [netlist.driver[net][0]] + [load for load, _ in netlist.loads[net]]
         distance = min(abs(places[cell][0] - place[0]) + abs(places[cell][1] - place[1]) for cell in cells if cell in places)
-        return (round(distance, 1), -(slack.get(("net", net)) or 0), net)
+        return (bool(layers.get(net, set()) - LOW_LAYERS), round(distance, 1), -(slack.get(("net", net)) or 0), net)
 
     def nearest(kind, place):
         best = None
@@ -386,7 +395,9 @@ def main():
              "# eco/eco4.tcl replays them and never chooses again.",
              "# use SPARE PIN NET: the spare input leaves its tie net for NET",
              "# drive SPARE PIN NEWNET INSTANCE PIN: the spare output takes over INSTANCE's pin on a new net",
-             "# tie INSTANCE PIN TIECELL NEWNET: the pin leaves its net for the tie cell's output"]
+             "# tie INSTANCE PIN TIECELL NEWNET: the pin leaves its net for the tie cell's output",
+             "# A net that the change touches routes anew, so a net that runs today on Metal1 to Metal3 only",
+             "# is taken before a nearer one that also runs higher."]
     report = []
     for name, reason in sorted(blocked.items()):
         lines.append(f"# skipped {name}: {reason}")
@@ -407,6 +418,8 @@ def main():
         if change["one"] == ["tie1"]:
             taken.add(tie_cell)
             lines.append(f"tie {mux} A1 {tie_cell} eco4_{group}_tie1")
+        elif change["one"] == ["tie0"]:
+            lines.append(f"# {mux} A1 stays on the group's tie-low net")
         else:
             one = min(change["one"], key=lambda net: reach(net, spare_place))
             lines.append(f"use {mux} A1 {one}")
@@ -414,16 +427,9 @@ def main():
         lines.append(f"drive {mux} X eco4_n{index} {load} {load_pin}")
         report.append((change["what"], group, mux, distance, endpoint_slack, cost))
 
-    gate, pin, constant, net = tie
-    if constant != 1:
-        fail("ID bit 0 needs a tie-low, which the pick list does not take")
-    tie_distance, group, tie_cell = nearest("tiehi", places[gate])
-    lines.append(f"# ID bit 0 reads 0: {gate}/{pin} leaves {net} for tie-high {tie_cell}, {tie_distance:.1f} um")
-    lines.append(f"tie {gate} {pin} {tie_cell} eco4_{group}_tie1")
     Path(args.out).write_text("\n".join(lines) + "\n")
     for what, group, mux, distance, endpoint_slack, cost in report:
         print(f"PICK {mux:28s} {distance:7.1f} um  slack {endpoint_slack} ns  spare cost {cost:.2f} ns  {what}")
-    print(f"PICK {tie_cell:28s} {tie_distance:7.1f} um  tie {gate}/{pin}")
     print(f"ID read decode nets: {' '.join(decode)}")
     print(f"DROPS write nets: {' '.join(clear)}")
 
