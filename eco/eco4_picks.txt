@@ -25,6 +25,6 @@ use spare_x02_y09_mux2 S u_core.u_regs._01357_
 drive spare_x02_y09_mux2 X eco4_n2 u_core.u_regs.rdata[0]$_DFFE_PP0P_ D
 # ID bit 1 reads 1: x04_y08, 262.2 um from u_core.u_regs.rdata[1]$_DFFE_PP0P_, slack 1.424954 ns against 1.26 ns
 use spare_x04_y08_mux2 A0 u_core.u_regs._00871_
-tie spare_x04_y08_mux2 A1 spare_x04_y08_tiehi eco4_x04_y08_tie1
+use spare_x04_y08_mux2 A1 u_core.u_regs._01357_
 use spare_x04_y08_mux2 S u_core.u_regs._01357_
 drive spare_x04_y08_mux2 X eco4_n3 u_core.u_regs.rdata[1]$_DFFE_PP0P_ D

@@ -405,7 +405,6 @@ def main():
         load, load_pin = change["load"]
         distance, group, mux = nearest("mux2", places[load])
         taken.add(mux)
-        tie_cell = f"spare_{group}_tiehi"
         endpoint_slack = slack.get(("pin", f"{load}/{load_pin}"))
         cost = SPARE_DELAY_NS * max(1.0, distance / SPARE_REACH_UM)
         if endpoint_slack is not None and endpoint_slack < cost:
@@ -416,8 +415,9 @@ def main():
                      f" against {cost:.2f} ns")
         lines.append(f"use {mux} A0 {change['old']}")
         if change["one"] == ["tie1"]:
-            taken.add(tie_cell)
-            lines.append(f"tie {mux} A1 {tie_cell} eco4_{group}_tie1")
+            # The select itself stands for the 1, as S ? S : old is S ? 1 : old. A tie-high cell that drives a pin
+            # for the first time counts as a new cell in the frozen netlist.
+            lines.append(f"use {mux} A1 {select}")
         elif change["one"] == ["tie0"]:
             lines.append(f"# {mux} A1 stays on the group's tie-low net")
         else:

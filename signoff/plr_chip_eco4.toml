@@ -22,12 +22,12 @@ start = "$build/eco3/final/plr_chip.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 
-# nets rerouted: the change routes exactly its changed nets, with every other net's wires held. Its 13 spare
-# picks (eco/eco4_picks.txt) change 17 nets: 5 new ones (three spare outputs, two tie-high outputs), 9 existing
-# nets that gain or lose a pin, and the tie-low nets of the three groups whose MUX2 inputs leave them.
+# nets rerouted: the change routes exactly its changed nets, with every other net's wires held. Its spare
+# picks (eco/eco4_picks.txt) change 16 nets: the 4 MUX2 outputs, 8 nets that gain or lose a pin (4 old data
+# nets, 2 select nets, 2 drop strobes) and the tie-low nets of the 4 groups, whose MUX2 inputs leave them.
 [[goal]]
 figure = "nets_rerouted"
-max = 17
+max = 16
 
 # Crossings in capture
 # The command searches the capture mode. Its single clock leaves one crossing, from the SPI select pin.
