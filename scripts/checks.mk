@@ -97,9 +97,12 @@ scan-shift: $(call release_stage,$(SCAN_NETLIST) $(SCAN_REPORT),$(BUILD)/place,$
 	python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --report $(SCAN_REPORT) \
 	    --out $(CHECKS_OUT)/scan_shift --simulator '$(check_simulator)'
 
+# The ID that the register read must give comes from the release's own package
+FOUR_STATE_ID = $(shell sed -n "s/.*CHIP_ID = 32'h\([0-9A-Fa-f_]*\);.*/\1/p" $(filter %plr_pkg.sv,$(FOUR_STATE_RTL)) | tr -d _)
 four-state: $(call release_stage,$(FOUR_STATE_NETLIST),$(BUILD)/synth,$(BUILD)/synth/$(TOP).v)
-	python3 scripts/four_state.py --rtl $(or $(FOUR_STATE_RTL),$(error no RTL files read from $(FOUR_STATE_DESIGN))) --out $(CHECKS_OUT)/four_state/rtl --simulator '$(check_simulator)'
-	python3 scripts/four_state.py --netlist $(FOUR_STATE_NETLIST) --out $(CHECKS_OUT)/four_state/netlist --simulator '$(check_simulator)'
+	python3 scripts/four_state.py --rtl $(or $(FOUR_STATE_RTL),$(error no RTL files read from $(FOUR_STATE_DESIGN))) --out $(CHECKS_OUT)/four_state/rtl \
+	    --chip-id $(or $(FOUR_STATE_ID),$(error no CHIP_ID in the package of $(FOUR_STATE_DESIGN))) --simulator '$(check_simulator)'
+	python3 scripts/four_state.py --netlist $(FOUR_STATE_NETLIST) --out $(CHECKS_OUT)/four_state/netlist --chip-id $(FOUR_STATE_ID) --simulator '$(check_simulator)'
 
 # The routed layout with the sign-off run's slow-corner parasitics, or with its own extraction where that run has none
 measure_clock_tree = DEF=$(1) SPEF=$(2) SDC=$(FUNC_SDC) openroad -no_init -threads $(NUM_THREADS) -exit scripts/clock_tree.tcl > $(3) 2>&1; \

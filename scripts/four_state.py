@@ -39,6 +39,7 @@ def main():
     design.add_argument("--netlist", help="a synthesized or placed netlist")
     parser.add_argument("--out", required=True)
     parser.add_argument("--simulator", required=True, help="command with {files}, {top} and {args}")
+    parser.add_argument("--chip-id", metavar="HEX", help="ID that the register read must give, where it differs from release 1.0's")
     parser.add_argument("--tie-reset", metavar="REGISTER", help="plant a fault: tie off this register's reset")
     options = parser.parse_args()
 
@@ -64,7 +65,8 @@ def main():
     # Package first, then the kit models, the design and the testbench
     files = out / "files.f"
     files.write_text("\n".join(str(path) for path in sources[:1] + MODELS + sources[1:] + [TESTBENCH]) + "\n")
-    command = options.simulator.format(files=files, top="four_state_tb", args="")
+    arguments = f"+chip_id={options.chip_id}" if options.chip_id else ""
+    command = options.simulator.format(files=files, top="four_state_tb", args=arguments)
     log = out / "simulation.log"
     with open(log, "w") as stream:
         try:

@@ -15,6 +15,10 @@ module four_state_tb;
   localparam int ADDR_CH_ENABLE = 'h0D;
   localparam logic [31:0] ID_VALUE = 32'h504C5201;
 
+  // Releases from 1.4 on carry another revision in the low byte
+  logic [31:0] id_value = ID_VALUE;
+  initial void'($value$plusargs("chip_id=%h", id_value));
+
   logic clk = 1'b0;
   logic smp_clk = 1'b0;
   logic rst_n = 1'b0;
@@ -131,7 +135,7 @@ module four_state_tb;
 
     register_write(ADDR_CTRL, 32'h00000008);
     register_write(ADDR_CH_ENABLE, 32'h0000FFFF);
-    register_check(ADDR_ID, ID_VALUE);
+    register_check(ADDR_ID, id_value);
     register_check(ADDR_CTRL, 32'h00000008);
     spi_frame(1'b1, ADDR_STATUS, '0, status);
     if (status[11] !== 1'b1) begin
