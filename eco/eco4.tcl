@@ -19,7 +19,10 @@ source $platform/setRC.tcl
 use_extraction_rules $platform/IHP_rcx_patterns.rules
 set block [eco_block]
 
-# Wires before the change, for the rerouted nets and the mask list
+# Cells and wires before the change, for the cell counts, the rerouted nets and the mask list
+set out [open $work/start_cells.txt w]
+dict for {name state} [cell_states] { puts $out [list $name $state] }
+close $out
 set out [open $work/start_shapes.txt w]
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue

@@ -59,6 +59,23 @@ foreach net [$block getNets] {
     lappend rerouted [list $name [format %.1f [microns [expr {[$net getWire] eq "NULL" ? 0 : [[$net getWire] getLength]}]]] $layers]
 }
 
+# Cells against release 1.3, fillers included
+set start_cells [dict create]
+set stream [open $work/start_cells.txt]
+while {[gets $stream line] >= 0} { dict set start_cells [lindex $line 0] [lindex $line 1] }
+close $stream
+set final_cells [cell_states]
+set cell_changes [dict create added {} removed {} resized {} moved {}]
+dict for {name state} $final_cells {
+    if {![dict exists $start_cells $name]} { dict lappend cell_changes added "$name [lindex $state 0]"; continue }
+    set old [dict get $start_cells $name]
+    if {[lindex $old 0] ne [lindex $state 0]} { dict lappend cell_changes resized "$name [lindex $old 0] -> [lindex $state 0]" }
+    if {[lrange $old 1 3] ne [lrange $state 1 3]} { dict lappend cell_changes moved $name }
+}
+dict for {name state} $start_cells {
+    if {![dict exists $final_cells $name]} { dict lappend cell_changes removed "$name [lindex $state 0]" }
+}
+
 # Report of the change
 set changed {}
 set stream [open $work/changed_nets.txt]
@@ -88,6 +105,10 @@ foreach name [lsort -unique $used] {
         format "%s=%s" [[$iterm getMTerm] getName] [$net getName]
     }]
     puts $out "  $name [[$inst getMaster] getName] group $group [join $pins { }]"
+}
+foreach kind {added removed resized moved} {
+    puts $out "cells $kind [llength [dict get $cell_changes $kind]]"
+    foreach line [dict get $cell_changes $kind] { puts $out "  $line" }
 }
 puts $out "changed nets [llength $changed]"
 foreach name $changed { puts $out "  $name" }

@@ -119,3 +119,12 @@ proc read_net_routes {file} {
     }
     return $count
 }
+
+# Every cell, fillers included: master, place and orientation by name
+proc cell_states {} {
+    set cells [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    return $cells
+}
