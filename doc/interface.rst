@@ -350,8 +350,8 @@ Registers
    * - 0x00
      - ``ID``
      - R
-     - 0x504C5201
-     - identification
+     - 0x504C5202
+     - identification and revision, see below
    * - 0x01
      - ``CTRL``
      - RW
@@ -483,6 +483,28 @@ Registers
 
 Other addresses read 0 and ignore writes. Undefined bits read 0.
 
+ID. The upper three bytes of ``ID`` are fixed and the low byte is the
+revision, which changes with each release that software must tell apart:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Value
+   * - [31:8]
+     - fixed
+     - 0x504C52
+   * - [7:0]
+     - revision
+     - 0x01 in releases 1.0 to 1.3 (``ID`` reads 0x504C5201), 0x02 from
+       release 1.4 (0x504C5202)
+
+In release 1.0, ``PERF_LOOP_LAT`` can miss an update when the samples at an
+epoch end are popped five core cycles apart. Releases 1.1 to 1.3 have the fix
+but read the same revision, so software must treat every part that reads
+revision 0x01 as one that may have that fault.
+
 A disabled channel neither accumulates, dumps nor reports, and its NCOs keep
 running. A channel that is enabled without a ``CH_START`` carries on from that
 state, so the host starts every channel that it enables. ``CH_START`` bits are
@@ -531,6 +553,9 @@ Conflicts
      - dropped whole and counted
    * - ``STATUS`` write of 1 to ``OVERFLOW`` as a new overflow occurs
      - ``OVERFLOW`` stays set
+   * - ``DROPS`` write as a sample or a record is dropped
+     - the drop is counted, so that field reads 1, also when it stood at
+       0xFFFF (releases 1.0 to 1.3 lose the drop and read 0)
 
 Resets
 ------
