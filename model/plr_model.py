@@ -40,12 +40,25 @@ PERF_UPDATES = 0x14
 PERF_LOOP_LAT = 0x15
 CHANNEL_BASE = 0x40
 
-ID_VALUE = 0x504C5201
+# ID holds a fixed part and, in its low byte, the revision of the release. Software takes
+# revision 1 as a part that may miss a PERF_LOOP_LAT update. Case files carry release
+# 1.0's ID as their magic word.
+ID_FIXED = 0x504C5200
+REVISIONS = {"1.0": 1, "1.1": 1, "1.2": 1, "1.3": 1, "1.4": 2}
+RELEASE = "1.4"
+ID_VALUE = ID_FIXED | REVISIONS["1.0"]
+STATUS_OVERFLOW = 1 << 9
+COUNT_MAX = 0xFFFF
+
 CTRL_CORE_RESET = 1 << 0
 CTRL_SAMPLE_RESET = 1 << 1
 CTRL_ALL_SLOT = 1 << 2
 CTRL_IRQ_LEVEL_EN = 1 << 3
 CTRL_IRQ_OVERFLOW_EN = 1 << 4
+
+
+def id_value(release):
+    return ID_FIXED | REVISIONS[release]
 
 
 def carr_init_addr(channel):
@@ -80,6 +93,17 @@ for _c in range(16):
     REGISTERS[carr_init_addr(_c)] = (0, MASK32)
     REGISTERS[code_init_addr(_c)] = (0, MASK32)
     REGISTERS[code_seed_addr(_c)] = (1, 0x3FF)
+
+
+# Drop counters
+
+def drop_count(count, dropped, cleared, counted_at_clear):
+    """A DROPS field after one core cycle. From release 1.4 a drop in the clear's cycle counts."""
+    if cleared:
+        return 1 if dropped and counted_at_clear else 0
+    if dropped and count != COUNT_MAX:
+        return count + 1
+    return count
 
 
 # Arithmetic primitives
@@ -343,18 +367,47 @@ class Result:
 
 
 class Chip:
-    """Register state and time base. run() processes one stretch from a time base start."""
+    """Register state and time base. run() processes one stretch from a time base start.
 
-    def __init__(self):
+    cycle() steps the drop counters and OVERFLOW by one core cycle, for the order of a
+    host write against a drop in that cycle.
+    """
+
+    def __init__(self, release=RELEASE):
+        self.release = release
         self.regs = {addr: value for addr, (value, _) in REGISTERS.items()}
+        self.regs[ID] = id_value(release)
         self.hop_table = [0] * 256
         self.frame_num = 0
         self.frame_num_pending = None
         self.start_pending = 0
+        self.drops_samples = 0
+        self.drops_records = 0
+        self.overflow = False
+
+    def read(self, addr):
+        if addr == DROPS:
+            return self.drops_records << 16 | self.drops_samples
+        return self.regs.get(addr, 0)
+
+    def cycle(self, sample_dropped=False, record_dropped=False, write=None):
+        addr, data = write if write is not None else (None, 0)
+        cleared = addr == DROPS
+        counted = REVISIONS[self.release] >= 2
+        self.drops_samples = drop_count(self.drops_samples, sample_dropped, cleared, counted)
+        self.drops_records = drop_count(self.drops_records, record_dropped, cleared, counted)
+        if record_dropped:
+            self.overflow = True
+        elif addr == STATUS and data & STATUS_OVERFLOW:
+            self.overflow = False
+        if write is not None and addr not in (DROPS, STATUS):
+            self.write(addr, data)
 
     def write(self, addr, data):
         data &= MASK32
-        if addr == FRAME_NUM:
+        if addr in (DROPS, STATUS):
+            self.cycle(write=(addr, data))
+        elif addr == FRAME_NUM:
             self.frame_num = data
             self.frame_num_pending = data
         elif addr == CH_START:

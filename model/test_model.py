@@ -138,3 +138,64 @@ def test_open_loop_phases():
     assert record.words[0] == 0xA8000000
     assert record.words[2] == (8192 * 0x01000001) & m.MASK32
     assert record.words[1] == ((8192 * 0x40000000) % m.CODE_MOD) >> 11
+
+
+def test_id_by_release():
+    for release in ("1.0", "1.1", "1.2", "1.3"):
+        assert m.Chip(release).read(m.ID) == 0x504C5201
+    assert m.Chip("1.4").read(m.ID) == 0x504C5202
+    assert m.Chip().read(m.ID) == 0x504C5202
+    # case files keep release 1.0's ID as their magic word
+    assert m.ID_VALUE == 0x504C5201
+
+
+def test_drops_saturate():
+    chip = m.Chip()
+    for _ in range(65535):
+        chip.cycle(sample_dropped=True)
+    assert chip.read(m.DROPS) == 0x0000FFFF
+    chip.cycle(sample_dropped=True, record_dropped=True)
+    assert chip.read(m.DROPS) == 0x0001FFFF
+
+
+def clear_against_drop(release, start, sample, record):
+    chip = m.Chip(release)
+    chip.drops_samples = start
+    chip.drops_records = start
+    chip.cycle(sample_dropped=sample, record_dropped=record, write=(m.DROPS, 0))
+    return chip
+
+
+def test_drops_clear_in_drop_cycle():
+    # from release 1.4 the drop counts, so the field restarts at 1, at 0xFFFF too
+    for start in (7, 0xFFFE, 0xFFFF):
+        assert clear_against_drop("1.4", start, True, False).read(m.DROPS) == 0x00000001
+        chip = clear_against_drop("1.4", start, False, True)
+        assert chip.read(m.DROPS) == 0x00010000
+        assert chip.overflow
+    # releases 1.0 to 1.3 lose it, while OVERFLOW is set
+    for start in (7, 0xFFFF):
+        assert clear_against_drop("1.3", start, True, False).read(m.DROPS) == 0
+        chip = clear_against_drop("1.3", start, False, True)
+        assert chip.read(m.DROPS) == 0
+        assert chip.overflow
+
+
+def test_drops_clear_next_to_drop():
+    chip = m.Chip()
+    chip.drops_samples = 0xFFFF
+    chip.cycle(write=(m.DROPS, 0))
+    chip.cycle(sample_dropped=True)
+    assert chip.read(m.DROPS) == 1
+    chip.cycle(sample_dropped=True)
+    chip.cycle(write=(m.DROPS, 0))
+    assert chip.read(m.DROPS) == 0
+
+
+def test_overflow_clear_against_drop():
+    chip = m.Chip()
+    chip.cycle(record_dropped=True)
+    chip.cycle(record_dropped=True, write=(m.STATUS, m.STATUS_OVERFLOW))
+    assert chip.overflow
+    chip.write(m.STATUS, m.STATUS_OVERFLOW)
+    assert not chip.overflow
