@@ -186,12 +186,12 @@ SIGNOFF_SUMMARY_1.2 := $(SIGNOFF_OUT)/eco2_summary.txt
 SIGNOFF_SUMMARY_1.3 := $(SIGNOFF_OUT)/eco3_summary.txt
 SIGNOFF_SUMMARY_1.4 := $(SIGNOFF_OUT)/eco4_summary.txt
 # Release 1.2 adds the capture simulation and its planted faults, release 1.3 the spare checks' planted faults,
-# release 1.4 the start digest's planted fault
+# release 1.4 the start digest's planted fault and the DROPS run with its deposit on release 1.3's and 1.4's RTL
 OWN_CHECKS_1.0 := $(OWN_CHECKS)
 OWN_CHECKS_1.1 := $(OWN_CHECKS)
 OWN_CHECKS_1.2 := $(OWN_CHECKS) capture-sim capture-sim-faults
 OWN_CHECKS_1.3 := $(OWN_CHECKS) capture-sim capture-sim-faults spare-check-faults
-OWN_CHECKS_1.4 := $(OWN_CHECKS) capture-sim capture-sim-faults spare-check-faults eco4-digest-fault
+OWN_CHECKS_1.4 := $(OWN_CHECKS) capture-sim capture-sim-faults spare-check-faults eco4-digest-fault eco4-bench
 
 signoff: signoff-release-$(SIGNOFF_CURRENT)
 	@echo "release $(SIGNOFF_CURRENT)"
@@ -232,6 +232,7 @@ include eco/eco.mk
 include eco/eco2.mk
 include eco/eco3.mk
 include eco/eco4.mk
+include eco/eco4_bench.mk
 
 # Release 1.1 sign-off inputs, named by the ECO's include
 signoff-release-1.1: $(ECO_FINAL).gds $(ECO)/design.json $(ECO)/synth/$(TOP).v $(BONDPAD_VIEWS)

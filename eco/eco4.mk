@@ -10,7 +10,8 @@ ECO4_RTL := $(foreach file,$(RTL),$(if $(filter $(file),$(ECO4_PATCHED)),$(ECO4)
 HASH_eco4_rtl := $(ECO4_RTL_PATCHES) $(ECO4_PATCHED)
 HASH_TEXT_eco4_rtl := $(ECO4_PATCHED)
 
-# Testbench: release 1.1's patch, then this release's, with the directed run of each fix
+# Testbench: release 1.1's patch, then this release's. The bench allows twelve runs, so this release's directed
+# run joins the eleven of release 1.0, and release 1.1's moves to the sign-off configuration's extra bench.
 ECO4_TB_PATCHES := $(ECO_TB_PATCH) eco/tb4.patch
 ECO4_TB_PATCHED := $(sort $(foreach patch,$(ECO4_TB_PATCHES),$(shell sed -n 's|^+++ b/\([^[:space:]]*\).*|\1|p' $(patch))))
 ECO4_TB_RUNS := +test=drops_clear
@@ -45,11 +46,11 @@ $(ECO4)/tb/patched: $(BUILD)/hash/eco4_tb.sha256
 	$(call apply_patches,$(ECO4),tb,$(ECO4_TB_PATCHED),$(ECO4_TB_PATCHES))
 	touch $@
 
-# Design list: both patched RTL copies and the bench copy, with both releases' directed runs
+# Design list: both patched RTL copies and the bench copy, with this release's directed run
 eco4-rtl: $(ECO4)/design.json
 $(ECO4)/design.json: $(ECO4)/rtl/patched $(ECO4)/tb/patched design.json eco/design_list.py
 	python3 eco/design_list.py design.json $@ --copies $(ECO4) $(ECO4_PATCHED) $(ECO4_TB_PATCHED) \
-	    --bench-run '$(ECO_TB_RUNS)' --bench-run '$(ECO4_TB_RUNS)'
+	    --bench-run '$(ECO4_TB_RUNS)'
 
 # Synthesis of the patched RTL with the release's script and settings, the equivalence reference
 eco4-synth: $(ECO4)/synth/$(TOP).v

@@ -37,8 +37,10 @@ from = ["spi_cs_n"]
 modes = ["capture"]
 reason = "in capture, spi_cs_n is a pattern input timed against scan_clk, and it still reaches clk's two-flop SPI select synchronizer, which scan_clk clocks through the core tree"
 
-# Saturating accumulation, about 8 ms of samples, too long for the main bench's budget
+# Saturating accumulation, about 8 ms of samples, too long for the main bench's budget. Release 1.1's directed
+# run (restart_gap) moves here too, because the bench allows twelve runs and release 1.4's drops_clear takes
+# the twelfth. Here it counts for coverage and mutants, and no longer runs on the netlists.
 [[extra_bench]]
 top = "plr_tb"
-files = ["tb/plr_tb_source.sv", "$build/eco4/tb/plr_tb.sv"]
-plusargs = ["+test=saturate"]
+files = ["$build/eco4/tb/plr_tb_source.sv", "$build/eco4/tb/plr_tb.sv"]
+plusargs = ["+test=saturate", "+test=restart_gap"]
