@@ -420,3 +420,115 @@ clock tree, ECO scripts, own checks and run records. Nine cases failed, five of 
        group holds a diode cell.
      - ECO 3 report (router and antenna violations), sign-off of
        ``plr_chip_eco3``, antenna check
+
+Metal-only change (release 1.4)
+-------------------------------
+
+Release 1.4 fixes two faults at the register port with release 1.3's spares
+(Lensing-PLR plan, Metal-only change). The first two findings below come from
+reading release 1.3 as it landed, the register block's RTL and the
+specification's register and conflict tables, and they are the reason for the
+change. The plan for the change was then reviewed from the requirements, the
+whole plan and the locked limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 36 12
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 42
+     - A drop in the cycle of a ``DROPS`` write is lost, because the clear has
+       priority over both increments. With ``CTRL.CORE_RESET`` set a sample
+       is dropped every fourth core cycle, so one clear in four leaves
+       ``DROPS.SAMPLES`` one short, and a record dropped in the clear's cycle
+       leaves ``STATUS.OVERFLOW`` set with ``DROPS.RECORDS`` at 0. The
+       conflict table gave no outcome for this meeting.
+     - serious
+     - The drop is counted, so the field restarts at 1, the rule that
+       ``OVERFLOW`` already follows, and the conflict table has the row. Bit
+       0 of each field takes a spare MUX2 selected by the ``DROPS`` write.
+     - bench run ``drops_clear``, failing on release 1.3's RTL and passing on
+       release 1.4's (``runs/eco4_bench.txt``), equivalence of the final
+       netlist with the patched RTL's synthesis
+   * - 43
+     - ``ID`` reads 0x504C5201 in every release, release 1.0 included, whose
+       ``PERF_LOOP_LAT`` misses an update after a five-cycle sample gap.
+       Software cannot tell a part with that fault from one without it, and
+       parts of releases 1.1 to 1.3 read the same value.
+     - serious
+     - The low byte is the revision, 0x02 from release 1.4. The interface
+       document lists each release's ``ID``, and software treats every part
+       that reads revision 0x01 as one that may have the fault.
+     - ``ID`` check of the release 1.4 bench copy and of the four-state
+       check, equivalence
+   * - 44
+     - The incremental route moves wires that the plan means to keep. About
+       20 changed nets at release 1.3's ratio of three rerouted neighbours
+       each move about 60 more, on any layer up to TopMetal2, and lowering the
+       router's top layer on a routed database does not confine it. Each
+       moved layer is a mask.
+     - serious
+     - Only the changed nets route, with every other net's wires held as
+       special wiring and put back unchanged. The change aims at Metal1 to
+       Metal3, the stage reports every changed layer as the mask list, fill
+       is made again only there, and the frozen table keeps TopVia1 to
+       TopMetal2. The goal on rerouted nets is the count of changed nets.
+     - ``plr_chip_eco4`` frozen and goals checks, ECO 4 report's layer list
+   * - 45
+     - A rebuild does not make the same metal. Picks taken from the spare
+       table, which then marks them used, come out different at the next
+       ``make signoff``, and nothing compares the rebuilt release 1.3 with the
+       base layers that the metal was drawn for.
+     - serious
+     - The picks are written once by instance name into
+       ``eco/eco4_picks.txt`` and replayed. The spare table records each
+       spare's release, and the picks leave out only other releases' spares.
+       The stage first compares release 1.3's rebuilt DEF with a committed
+       digest of its cells, fillers included, and stops when they differ.
+     - the release run's picks and DEF against a second run of the stage
+       (``make eco4-repeat``), ``make eco4-digest-fault``
+   * - 46
+     - A clear at saturation is never tested. A natural patch, the cleared or
+       held count plus the drop unless the count is 0xFFFF, gives 0 at 0xFFFF
+       where the rule gives 1. The netlist matches that RTL, so equivalence
+       passes, and a run that clears only from low counts passes too.
+     - serious
+     - The run also clears in a drop's cycle from 0xFFFF in each field, the
+       sample count reached through 65,535 drops under the core reset and the
+       record count from a deposited value, and the conflict table gives 1 at
+       saturation.
+     - bench run ``drops_clear``, both fields, both starts
+   * - 47
+     - A route from Metal2 and Metal3 down to Metal1 pins changes Via1 and
+       Via2, and the tie-net edits touch Metal1 or Metal2, so the change is
+       five masks, not two.
+     - minor
+     - The plan counts five masks: Metal1, Via1, Metal2, Via2 and Metal3.
+     - ECO 4 report's layer list
+   * - 48
+     - Fill made again on every layer would change masks that no wire
+       changed, since the density decks check each layer.
+     - minor
+     - Fill is made again only on the changed layers, and every other layer
+       takes release 1.3's fill back.
+     - ECO 4 GDS (``scripts/eco_fill.py``), sign-off DRC, frozen layers
+   * - 49
+     - Building the ID decode from seven address bits would put three spares
+       in series on the read path.
+     - minor
+     - The pick script first looks for the decode as one net and stops if the
+       netlist has none. It has one.
+     - ``make eco4-picks``
+
+The review found the spare mix enough for both fixes: one MUX2 on bit 0 of
+each ``DROPS`` field, since bits 1 to 15 already clear in the write's cycle,
+and one gate for each changed ``ID`` bit on the decode. The ``DROPS`` flops in
+the netlist have no clock gate, so the write's cycle reaches bit 0 without
+one. The first trial of the stage showed a cost that the review had not
+named: the router routes a net whose pins change in whole, so five source
+nets that ran on Metal4 and Metal5 would have changed those masks too. The
+picks now take copies of those nets that run on Metal1 to Metal3 only.

@@ -809,6 +809,96 @@ before it is taped out.
 ``make handoff`` writes release 1.3's views into ``build/handoff_eco3``, in
 ``func``, ``shift`` and ``capture``, each read back.
 
+Metal-only change (release 1.4)
+-------------------------------
+
+Release 1.4 is release 1.3's layout with new metal on five masks and no other
+change: every cell, filler included, keeps its master, place and orientation.
+It changes two things that software sees.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Releases 1.0 to 1.3
+     - Release 1.4
+   * - ``ID``
+     - 0x504C5201
+     - 0x504C5202
+   * - ``DROPS`` write in the cycle of a drop
+     - the field clears to 0 and the drop is lost
+     - the field restarts at 1, also from 0xFFFF
+
+Bits 31 to 8 of ``ID`` stay 0x504C52, and bits 7 to 0 are the revision.
+Software must treat every part that reads revision 0x01 as one that may have
+release 1.0's ``PERF_LOOP_LAT`` fault (an update missed after a five-cycle
+sample gap), since parts of releases 1.1 to 1.3 read the same value. A
+``DROPS`` write now follows the rule that ``STATUS.OVERFLOW`` already
+followed: a drop in the write's cycle is counted. The interface document
+gives both in its register and conflict tables.
+
+Spares used
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare
+     - Inputs
+     - Drives
+   * - ``spare_x03_y08_mux2``
+     - old data, sample drop, ``DROPS`` write
+     - ``drops_samples[0]``
+   * - ``spare_x03_y09_mux2``
+     - old data, record drop, ``DROPS`` write
+     - ``drops_records[0]``
+   * - ``spare_x02_y09_mux2``
+     - old data, tie-low, ID read decode
+     - ``rdata[0]``
+   * - ``spare_x04_y08_mux2``
+     - old data, ID read decode on both other inputs
+     - ``rdata[1]``
+
+Every other spare is still free. ``doc/spare_groups.csv`` marks each used
+spare with its release in the ``used`` column, so the next change skips them.
+Of the 111 MUX2 cells 107 are left. Every other kind is untouched, the 222
+spare flops included. Two free MUX2 did not route here (``eco/spare_blocked.txt``) and are
+best left out of the next change too.
+
+How the change was made
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL change is ``eco/rtl4.patch``, applied after release 1.1's patch to
+copies, and synthesized as release 1.1's copy was, so that equivalence has its
+reference. The bench copy takes ``eco/tb.patch`` and ``eco/tb4.patch``.
+
+``make eco4-picks`` runs once, by hand, and writes ``eco/eco4_picks.txt``. It
+finds the nets that the change needs by simulating the release 1.3 netlist's
+logic, not by name, since synthesis names nets by number. For each register
+input it takes the nearest group with a free MUX2 and, among equal copies of
+each source net, one that runs on Metal1 to Metal3 today. A spare that the
+trial route could not reach goes into ``eco/spare_blocked.txt`` with its
+reason, and the picks are made again. The committed pick file is then final.
+
+``make eco4`` first checks release 1.3's DEF against
+``eco/release13_cells.digest``. ``eco/eco4.tcl`` replays the picks, strips
+the wires of every changed net, holds every other net's wires as special
+wiring and routes the changed nets. ``eco/eco4_finish.tcl`` puts those routes
+into the edited database, checks wiring, spacing and antennas, and compares
+each net's shapes with release 1.3 for the rerouted nets and the mask list.
+Timing runs before and after give each changed path's slack in every mode at
+three corners. All of it lands in ``build/eco4/final/eco4.rpt``. The GDS
+takes the new metal fill on the changed layers only and release 1.3's fill on
+every other layer.
+
+For the next change: a net that gains or loses a pin routes anew in whole, so
+a source net that runs above Metal3 adds masks. Pick a copy on the low
+layers, or budget the masks. Tie-low nets of a group whose spares are used
+route anew too, and can come close to held wires in a dense group.
+
+``make handoff`` writes release 1.4's views into ``build/handoff_eco4``, in
+``func``, ``shift`` and ``capture``, each read back.
+
 Known weaknesses
 ----------------
 

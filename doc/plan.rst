@@ -1084,6 +1084,99 @@ The figures in this section come from ``make eco3-plan`` and ``make
 spare-budget`` at commit bdb4c23, and the reach from the floorplan check on
 that commit's ECO 3 layout.
 
+Metal-only change (release 1.4)
+-------------------------------
+
+Release 1.4 fixes two faults at the register port with release 1.3's spare
+cells alone. No cell is added, removed, moved or resized, fillers included,
+and only connections and the wires of the changed nets differ from release
+1.3, whose base layers are taken as final.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault in release 1.3
+     - Rule from release 1.4
+   * - A drop in the cycle of a ``DROPS`` write is lost, because the clear has
+       priority over both increments
+     - The drop is counted, so the field restarts at 1, also from 0xFFFF,
+       the rule that ``STATUS.OVERFLOW`` already follows
+   * - ``ID`` reads 0x504C5201 in every release, so software cannot tell a
+       part with release 1.0's ``PERF_LOOP_LAT`` fault from one without it
+     - The low byte is the revision, 0x02 from release 1.4
+
+Bits 1 to 15 of a ``DROPS`` field already clear in the write's cycle, so only
+bit 0 changes. Its flop takes a spare MUX2 selected by the ``DROPS`` write
+decode, with the old data net on one input and the drop strobe on the other.
+The flops have no clock gate, so nothing else is needed. Each changed ``ID``
+bit takes a MUX2 on the ``rdata`` flop's input, selected by the ID read decode
+(the ``SERVE`` state with address 0x00). For bit 0 its other input stays on
+the group's tie-low net. For bit 1 the decode net takes that input too, since
+a MUX2 that passes its own select reads 1 whenever it is selected. A tie-high
+cell that drives a pin for the first time would count as a new cell in the
+frozen netlist. The netlist holds both decodes as
+single nets, so no spare stands in series with another.
+
+Spare picks
+~~~~~~~~~~~
+
+``eco/spare_picks.py`` chooses the spares once and writes them by instance
+name into ``eco/eco4_picks.txt``, which the stage replays. It finds the nets
+by simulating the netlist's logic over every state of the port registers, in
+three random fills of the other registers, so that a rare state such as a
+saturated count cannot make two nets look equal. For each register input it
+takes the nearest group with a free MUX2, and among the equal copies of each
+source net it takes one whose wiring today keeps to Metal1 to Metal3, since
+the router routes a net whose pins change in whole. It then checks each
+path's slow-corner slack against the spare's cost, 0.72 ns for a drive-2
+spare 150 um away and more in proportion beyond that.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Spare
+     - Distance
+     - Slack before
+     - Cost
+   * - ``DROPS.SAMPLES`` bit 0
+     - ``spare_x03_y08_mux2``
+     - 87 um
+     - 3.72 ns
+     - 0.72 ns
+   * - ``DROPS.RECORDS`` bit 0
+     - ``spare_x03_y09_mux2``
+     - 150 um
+     - 2.42 ns
+     - 0.72 ns
+   * - ``ID`` bit 0 reads 0
+     - ``spare_x02_y09_mux2``
+     - 211 um
+     - 1.47 ns
+     - 1.01 ns
+   * - ``ID`` bit 1 reads 1
+     - ``spare_x04_y08_mux2``
+     - 262 um
+     - 1.42 ns
+     - 1.26 ns
+
+Slack is at the register input, from release 1.3's routed layout with its
+sign-off parasitics. Two nearer MUX2 are left out (``eco/spare_blocked.txt``):
+the output of ``spare_x04_y09_mux2`` lies under held Metal2 wires, and the
+rerouted tie net of group ``x03_y10`` came within 0.2 um of a held wire.
+
+Metal
+~~~~~
+
+The stage routes only the 16 changed nets: four spare outputs, eight nets
+that gain or lose a pin, and the tie-low nets of the four groups. Every other net's wires are held as special wiring during that route
+and stay as they were. The changed nets route on Metal1 to Metal3, so the
+change costs five masks (Metal1, Via1, Metal2, Via2, Metal3), and metal fill
+is made again on those layers only. TopVia1 to TopMetal2 hold the grid's
+upper mesh and the clock trunk and no changed net. Before it edits anything
+the stage compares release 1.3's rebuilt DEF with a committed digest of its
+182,615 cells (``eco/release13_cells.digest``) and stops when they differ.
+
 Sign-off
 --------
 
@@ -1098,6 +1191,11 @@ From release 1.3 the sign-off also holds ports, pins, pin order, outline,
 placement, clock tree and logic to release 1.2's final layout, except the
 spare flops, which it counts as added. The ECO's goals bound the cells added
 and removed and the nets rerouted.
+Release 1.4 is held to release 1.3's final layout in ports, pins, pin order,
+outline, placement, clock tree, base layers and the layers TopVia1 to
+TopMetal2, but not in logic, since its function changes. Its locked limits
+hold cells added, removed, moved and resized at 0 and the capture setup slack
+at 0 or more, and its goal holds the nets rerouted to the 16 changed nets.
 
 .. list-table::
    :header-rows: 1
