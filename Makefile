@@ -217,7 +217,7 @@ SIGNOFF_SUMMARY ?= $(SIGNOFF_OUT)/summary.txt
 signoff-verdict:
 	@cat $(SIGNOFF_SUMMARY)
 	@test -s $(SIGNOFF_SUMMARY) && grep -q "^signoff: SIGNOFF PASS " $(SIGNOFF_SUMMARY) && \
-	    ! grep -v -e "^signoff: SIGNOFF PASS " -e "^[a-z-]*: PASS$$" $(SIGNOFF_SUMMARY) > /dev/null
+	    ! grep -v -e "^signoff: SIGNOFF PASS " -e "^[a-z0-9-]*: PASS$$" $(SIGNOFF_SUMMARY) > /dev/null
 
 # Timing and limits alone, between layouts
 signoff-quick: $(FINAL).gds $(BONDPAD_VIEWS)
