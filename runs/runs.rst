@@ -200,3 +200,12 @@ Utilization is cell area over core area.
      - 0 (sign-off DRC 0)
      - 58.2%
      - ``signoff_eco3.rst``
+   * - release 1.4 run, metal-only change on release 1.3's layout
+     - ECO, GDS, sign-off
+     - 0.431
+     - 0
+     - 0.062
+     - 0
+     - 0 (sign-off DRC 0)
+     - 58.2%
+     - ``signoff_eco4.rst``

@@ -71,3 +71,21 @@ plr_chip_eco3,setup_slack_ns,0.802727
 plr_chip_eco3,synth_cells,50662
 plr_chip_eco3,timed_endpoints,111288
 plr_chip_eco3,wire_length_um,4.54012e+06
+plr_chip_eco4,bench_channel_updates_per_sample,16
+plr_chip_eco4,bench_cycles_per_sample,4
+plr_chip_eco4,bench_nco_update_cycles,46
+plr_chip_eco4,bench_tracking_end_ns,875301
+plr_chip_eco4,bench_tracking_start_ns,495751
+plr_chip_eco4,cell_area_um2,1.3932e+06
+plr_chip_eco4,core_area_um2,3.18323e+06
+plr_chip_eco4,die_area_um2,6.2997e+06
+plr_chip_eco4,excepted_endpoints,28499
+plr_chip_eco4,exceptions,22
+plr_chip_eco4,hold_slack_ns,0.062101
+plr_chip_eco4,max_delays_ns,74.036
+plr_chip_eco4,period_ns,7.518
+plr_chip_eco4,power_mw,62.589
+plr_chip_eco4,setup_slack_ns,0.43061
+plr_chip_eco4,synth_cells,50680
+plr_chip_eco4,timed_endpoints,111288
+plr_chip_eco4,wire_length_um,4.54254e+06
