@@ -212,3 +212,18 @@ no wire to extract. After the release 1.3 run the read-back passed, with the
 netlist and the run's SPEF giving the sign-off slacks of all three modes at
 every corner to 0.1 ps, for example ``func`` setup 0.8027 ns and capture setup
 6.6920 ns at the slow corner.
+
+Release 1.4
+-----------
+
+Release 1.4 is the metal-only change on release 1.3's layout, so its views
+are written from ``$(BUILD)/eco4/final`` with the SPEF of its own sign-off run
+(``$(SIGNOFF_OUT)/eco4_full``) into ``$(BUILD)/handoff_eco4``, with the same
+three SDC files. ``make handoff-release RELEASE=1.4`` makes that release's
+alone. The read-back finds 1,904 drivers without parasitics, four fewer than
+release 1.3, since four spare outputs now drive wires. After the release 1.4
+run the read-back passed, with the netlist and the run's SPEF giving the
+sign-off slacks of all three modes at every corner to 0.1 ps, for example
+``func`` setup 0.4306 ns and capture setup 6.6841 ns at the slow corner. The
+GDS carries release 1.3's fill on Metal4 to TopMetal2, shape for shape, and
+new fill on Metal1 to Metal3.
