@@ -139,10 +139,11 @@ follow the drift of its reference against theirs. A channel's dump in that slot
 holds the corrected number of samples.
 
 Start. After ``rst_n`` the control bit ``CTRL.CORE_RESET`` is 1 and the core
-is idle. When the host clears it, the settings are taken, frame 0's burst slots
-are computed from ``FRAME_NUM``, and the time base starts with the next sample:
-slot 0 of that frame, dump index 0 of epoch buffer 0. Every enabled channel
-then starts as after ``CH_START``.
+is idle. When the host clears it, the settings are taken, the first frame's
+burst slots are computed for the frame number last written to ``FRAME_NUM``
+(0 after ``rst_n``), whether or not an earlier start has used it, and the time
+base starts with the next sample: slot 0 of that frame, dump index 0 of epoch
+buffer 0. Every enabled channel then starts as after ``CH_START``.
 
 Hop schedule
 ------------
@@ -244,8 +245,11 @@ first update after a start), all words 32 bits and modulo 2^32:
    code_freq = CODE_INIT + ((f - CARR_INIT) >>> ka if AID_ON else 0) + (ed >>> kd)
 
 The lane takes the new words at its next visit to the channel after the loop
-processor writes them. From the lane's last dump of the epoch to that visit
-takes at most 56 core cycles when no other channel is queued.
+processor writes them, which is the channel's next sample. At that visit the
+wipe-off uses the old phase, and the carrier phase step and the new frequency
+words enter that visit's NCO step. At the rated sample clock, from the lane's
+last dump of the epoch to that visit takes at most 56 core cycles when no
+other channel is queued.
 
 Measurement records
 -------------------
@@ -264,7 +268,8 @@ Each channel writes four words per reported epoch. Epoch ``e`` of a channel
      - 0xA, record marker
    * -
      - [27]
-     - start flag, the channel's first record after a start
+     - start flag, the channel's first record written after a start, so the
+       flag of a dropped record moves to the next one
    * -
      - [26:23]
      - channel
@@ -317,11 +322,11 @@ rising edge.
      - word k
      - word k
 
-The address advances by one after each word, except at ``HOP_DATA`` and
-``MEAS_DATA``, which stay. A write word takes effect once its 32nd bit is in. A
-read word is sampled in the core when its request reaches it, about ten core
-cycles after the edge that ends the command or the previous word. A write frame
-cut short by ``spi_cs_n`` loses its partial word.
+The address advances by one after each word, from 0x7F to 0x00, except at
+``HOP_DATA`` and ``MEAS_DATA``, which stay. A write word takes effect once its
+32nd bit is in. A read word is sampled in the core when its request reaches
+it, about ten core cycles after the edge that ends the command or the previous
+word. A write frame cut short by ``spi_cs_n`` loses its partial word.
 
 ``HOP_DATA`` reads fetch the word at ``HOP_ADDR`` ahead of time without side
 effect, and ``HOP_ADDR`` advances only once a word has gone out in full, so a
@@ -363,22 +368,24 @@ Registers
      - R, W1C
      - 0
      - [8:0] FIFO level in words, [9] ``OVERFLOW`` (sticky, write 1 to clear),
-       [10] level reached, [11] time base running
+       [10] level reached (level at least ``IRQ_LEVEL``, whatever
+       ``IRQ_LEVEL_EN`` says), [11] time base running
    * - 0x03
      - ``SLOT_LEN``
      - RW
      - 1,024
-     - [15:0]
+     - [15:0], reads back as written
    * - 0x04
      - ``FRAME_LEN``
      - RW
      - 8
-     - [6:0]
+     - [6:0], reads back as written
    * - 0x05
      - ``FRAME_NUM``
      - RW
      - 0
-     - write: frame number of the next epoch start; read: current frame
+     - write: frame number of the next epoch start; read: current frame while
+       the time base runs, otherwise 0
    * - 0x06
      - ``SAMPLE_CORR``
      - RW
@@ -402,7 +409,7 @@ Registers
    * - 0x0A
      - ``AGC``
      - RW
-     - 0x00000020
+     - 0x20000020
      - [5:0] manual gain, [6] automatic, [15:8] high count, [23:16] low
        count; read [29:24] current gain
    * - 0x0B
@@ -445,7 +452,7 @@ Registers
      - ``PERF_SAMPLES``
      - R, W clears 0x12 to 0x15
      - 0
-     - samples taken while the time base runs
+     - samples that enter the correlators
    * - 0x13
      - ``PERF_CYCLES``
      - R
@@ -461,10 +468,10 @@ Registers
      - ``PERF_LOOP_LAT``
      - R
      - 0
-     - largest count of core cycles from a lane writing a channel's eighth
-       dump of an epoch to the lane taking that channel's loop update, over
-       updates for which the loop processor was idle when the channel became
-       ready
+     - [15:0], largest count of core cycles from a lane writing a channel's
+       eighth dump of an epoch to the lane taking that channel's loop update,
+       over updates for which the loop processor was idle when the channel
+       became ready, saturating at 65,535
    * - 0x40 + 4c
      - ``CARR_INIT[c]``
      - RW
@@ -479,7 +486,7 @@ Registers
      - ``CODE_SEED[c]``
      - RW
      - 1
-     - [9:0] G2 start state
+     - [9:0] G2 start state, read only at a start
 
 Other addresses read 0 and ignore writes. Undefined bits read 0.
 
@@ -506,29 +513,53 @@ but read the same revision, so software must treat every part that reads
 revision 0x01 as one that may have that fault.
 
 A disabled channel neither accumulates, dumps nor reports, and its NCOs keep
-running. A channel that is enabled without a ``CH_START`` carries on from that
-state, so the host starts every channel that it enables. ``CH_START`` bits are
-set by writing 1 and cleared when taken at an epoch start. A start discards
-the channel's dumps of the epoch that has just ended, so that epoch gives the
-channel no record and no update. ``CARR_INIT``, ``CODE_INIT`` and ``DECIM`` are
-read when the loop processor uses them, so the host changes a channel's
-initial values only while the channel is disabled or ahead of its
-``CH_START``. ``irq`` is high
-while ``OVERFLOW`` and ``IRQ_OVERFLOW_EN`` are set, or the FIFO level is at
-least ``IRQ_LEVEL`` and ``IRQ_LEVEL_EN`` is set.
+running. A channel disabled at an epoch start still gets the record and the
+update of the epoch that ended there. A channel that is enabled without a
+``CH_START`` carries on from that state, its epoch count included, and the
+epochs in which it was disabled are not counted, so the host starts every
+channel that it enables.
+
+``CH_START`` bits are set by writing 1 and cleared when they are latched, at
+the start of the frame before the epoch start that applies them. A start
+reaches the lanes and the loop processor with the first sample of the new
+epoch and discards the channel's dumps of the epoch that has just ended, so
+that epoch gives the channel no update. It gives no record either, unless the
+loop processor has begun writing that record before that first sample
+arrives. With no other channel queued, that takes about 46 core cycles from
+the epoch's last sample, so the record comes only when the sample clock pauses
+there or is slower than one sample per 46 core cycles. Such a record comes
+before the start-flagged one and carries no start flag.
+
+``CARR_INIT``, ``CODE_INIT`` and ``DECIM`` are read when the loop processor
+uses them, so the host changes a channel's initial values only while the
+channel is disabled or ahead of its ``CH_START``. ``irq`` is high while
+``OVERFLOW`` and ``IRQ_OVERFLOW_EN`` are set, or the FIFO level is at least
+``IRQ_LEVEL`` and ``IRQ_LEVEL_EN`` is set.
 
 AGC. In automatic mode the gain starts at the manual value and is changed at
 the end of every 1,024 samples: down by one (not below 0) if more than the
 high count of them had ``|I| >= 24`` or ``|Q| >= 24``, up by one (not above 63)
-if fewer than the low count did. In manual mode the gain is the manual value.
-Switching to automatic mode starts from the manual value, and a manual value
-written while in automatic mode is taken at the next switch.
-``agc_gain`` follows the gain within four sample clocks.
+if fewer than the low count did. When both hold, the gain goes down. The
+blocks of 1,024 samples are counted from the switch to automatic mode and from
+the end of a sample path reset, over every sample taken, also in the core
+reset. In manual mode the gain is the manual value. Switching to automatic mode
+starts from the manual value, and a manual value written while in automatic
+mode is taken at the next switch.
+
+``agc_gain`` shows a new gain (``AGC[29:24]``) on the third or fourth rising
+edge of ``smp_clk`` after it changes. A change that comes before ``agc_gain``
+has shown the one before it waits for that one and shows three edges after it,
+so within six edges, and a gain that is replaced while it waits is never
+shown.
 
 Epoch output. ``epoch`` is high for one sample clock for each epoch start,
 the first one being the start of the time base. It
 rises on the fourth or fifth rising edge of ``smp_clk`` after the one that
-took the epoch's first sample.
+took the epoch's first sample. For an epoch that starts on a zero sample of the
+sample path reset, it rises on the fourth or fifth rising edge of ``smp_clk``
+after the core cycle that takes that sample. Epoch starts that pass while
+``smp_clk`` is stopped, which only a sample path reset allows, give one pulse
+once it runs again if their number is odd and none if it is even.
 
 Conflicts
 ---------
@@ -596,9 +627,13 @@ Resets
 While ``rst_n`` is low, ``irq`` and ``epoch`` are 0 and ``agc_gain`` is 32.
 Since ``CTRL.CORE_RESET`` is set by ``rst_n``, ``DROPS`` counts the samples
 taken from the release on until the host clears it. The performance counters
-run while the time base runs, so a host reads a consistent set once the
-sample clock has stopped or while the core reset is set.
+run while the time base runs, so a host reads a consistent set while the core
+reset is set, or once the sample clock has stopped outside a sample path
+reset. In a sample path reset the time base runs on without samples, so with
+``smp_clk`` stopped ``PERF_UPDATES`` adds 16 for each zero sample and
+``PERF_CYCLES`` counts three cycles in four.
 Samples taken during the core or sample path reset are dropped and counted in
 ``DROPS``. A ``rst_n`` release in the middle of a SPI frame takes effect at
-the next frame. While the core reset is set the time base stops and restarts
-from frame ``FRAME_NUM`` when it is cleared.
+the next frame. While the core reset is set the time base stops, and it
+restarts from the frame number last written to ``FRAME_NUM`` (0 after
+``rst_n``) when the reset is cleared.

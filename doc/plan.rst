@@ -738,13 +738,22 @@ Power grid
 A core ring on TopMetal1 (vertical sides) and TopMetal2 (horizontal sides),
 10 um per net, joins the twelve core supply pads. TopMetal1 vertical and
 TopMetal2 horizontal straps, 4 um wide with one VDD and one VSS strap every
-75.6 um, cover the core. Metal1 follows the rows and must reach the vertical
-TopMetal1 straps through via stacks where they cross, because Metal1 and
-Metal5 run parallel and meet only where a strap happens to lie over a rail.
-Horizontal Metal5 straps, 2 um wide with each net every 25.2 um, cross the
-SRAMs' Metal4 supply pins and the cell area. Since 2 x 25.2 + 2 um is less
-than the 64.36 um height of the lowest macro, every SRAM has at least two
-straps of each net across it.
+75.6 um, cover the core. Over the cells, horizontal Metal5 straps 2 um wide
+carry each net every 37.8 um, with VDD and VSS alternating 18.9 um apart. Each
+lies midway between two Metal1 rails, so Metal1 and Metal5 never meet, and
+Metal1, which follows the rows, reaches the vertical TopMetal1 straps through
+via stacks where they cross.
+
+Each SRAM, extended by 2 um on every side, gets a Metal5 grid of its own, 2 um
+straps with each net every 12.6 um and VDD and VSS 6.3 um apart, across the
+macro's upright Metal4 supply pins. The pitch is set by the shortest of those
+pins, the 18.9 um ``VDDARRAY!`` pins of the 64x64 macros. Since 12.6 + 2 um is less
+than 18.9 um, every such pin has a strap of its net across it wherever the
+grid falls. The first VSS strap lies 3.15 um and the first VDD strap 9.45 um
+above the macro's lower edge, so each loop state macro (64.36 um high) has
+five straps of each net across it, the hop table and each accumulation macro
+(118.78 um) nine of VDD and ten of VSS, and the FIFO (136.97 um) eleven of
+each.
 
 We derive the straps from two limits at 1.25 times the peak power: 2% static
 drop per rail and 60% of the technology LEF's DC current limit. The first
@@ -813,8 +822,11 @@ Metal5 straps carry little. Current density is far from its limit everywhere,
 so the pitch is set by the drop and by the tracks left for the clock trunk. A
 double-width TopMetal1 trunk needs 3.28 um plus 3.28 um of spacing each side,
 9.84 um, and adjacent TopMetal1 straps are 33.8 um apart. On Metal5 the trunk
-needs 0.40 + 2 x 0.42 = 1.24 um against 10.6 um between straps. The Metal5
-straps take about a fifth of that layer's horizontal tracks. The
+needs 0.40 + 2 x 0.42 = 1.24 um, against 18.9 - 2 = 16.9 um between adjacent
+straps over the cells and 4.3 um over the SRAMs. With a 0.24 um spacing to a
+wide strap, each strap closes about six of the 0.42 um Metal5 tracks, so the
+straps take about 13% of that layer's horizontal tracks over the cells and
+40% over the SRAMs. The
 sign-off limit is 1.6% at the peak workload's measured power, which is 2% at
 1.25 times that power, since static drop scales with current.
 
