@@ -5,7 +5,7 @@ import sys
 from pathlib import Path
 
 routed_path, names_path, out_path = sys.argv[1:4]
-names = set(Path(names_path).read_text().split())
+names = {name.replace("\\", "") for name in Path(names_path).read_text().split()}
 header = []
 nets = []
 section = None

@@ -20,7 +20,7 @@ HASH_TEXT_eco4_tb := $(ECO4_TB_PATCHED)
 
 HASH_eco4_synth := $(RTL) $(ECO4_RTL_PATCHES) tools/synth.tcl tools/tools.mk $(FUNC_SDC)
 CAPTURE_SDC ?= constraints/capture.sdc
-HASH_eco4 := eco/eco4.tcl eco/eco4_finish.tcl tools/eco_hooks.tcl eco/eco4_timing.tcl eco/timing_table.py eco/metal_procs.tcl eco/metal_settings.tcl eco/edit_procs.tcl \
+HASH_eco4 := eco/metal_eco.tcl eco/metal_finish.tcl tools/eco_hooks.tcl eco/metal_timing.tcl eco/timing_table.py eco/metal_procs.tcl eco/metal_settings.tcl eco/edit_procs.tcl \
     eco/eco4_picks.txt eco/changed_nets.py eco/release13_cells.digest scripts/cell_digest.py $(FLOW_CORNERS)
 HASH_eco4_gds := $(HASH_gds) scripts/eco_fill.py
 
@@ -64,30 +64,30 @@ $(ECO4)/synth/$(TOP).v: $(ECO4)/rtl/patched $(BUILD)/hash/eco4_synth.sha256
 ECO4_PICK_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ECO_LIBERTY)
 eco4-picks:
 	@mkdir -p $(ECO4)/picks
-	python3 eco/spare_picks.py --netlist $(ECO3_FINAL).v --def $(ECO3_FINAL).def --spares $(ECO3)/final/eco3.rpt \
+	python3 eco/spare_picks.py --release 1.4 --netlist $(ECO3_FINAL).v --def $(ECO3_FINAL).def --spares $(ECO3)/final/eco3.rpt \
 	    --table doc/spare_groups.csv --liberty $(sort $(ECO4_PICK_LIBERTY)) --pins $(ECO4)/picks/pins.txt --out /dev/null
 	DEF=$(ECO3_FINAL).def SPEF=$(SIGNOFF_OUT)/eco3_full/parasitics/slow_1p08V_125C.spef SDC=$(FUNC_SDC) PINS=$(ECO4)/picks/pins.txt \
 	    openroad -no_init -threads $(NUM_THREADS) -exit scripts/pick_slack.tcl > $(ECO4)/picks/slack.txt 2>&1
 	grep -q '^PICK SLACK DONE' $(ECO4)/picks/slack.txt
-	python3 eco/spare_picks.py --netlist $(ECO3_FINAL).v --def $(ECO3_FINAL).def --spares $(ECO3)/final/eco3.rpt \
+	python3 eco/spare_picks.py --release 1.4 --netlist $(ECO3_FINAL).v --def $(ECO3_FINAL).def --spares $(ECO3)/final/eco3.rpt \
 	    --table doc/spare_groups.csv --liberty $(sort $(ECO4_PICK_LIBERTY)) --slack $(ECO4)/picks/slack.txt \
 	    --blocked eco/spare_blocked.txt --out eco/eco4_picks.txt | tee $(ECO4)/picks/picks.log
 
 # The change on release 1.3's final database, which must be the one that the digest records
-ECO4_ENV = $(LAYOUT_ENV) ECO4=$(ECO4)
+ECO4_ENV = $(LAYOUT_ENV) ECO_NAME=eco4 ECO_OUT=$(ECO4)
 eco4: $(ECO4_FINAL).odb
 $(ECO4_FINAL).odb $(ECO4_FINAL).def $(ECO4_FINAL).v $(ECO4)/final/eco4.rpt &: $(ECO3_FINAL).odb $(BUILD)/hash/eco4.sha256
 	@mkdir -p $(ECO4)/work $(ECO4)/final
 	python3 scripts/cell_digest.py $(ECO3_FINAL).def --expect eco/release13_cells.digest | tee $(ECO4)/work/start_digest.txt
-	$(ECO4_ENV) ECO4_START=$(ECO3_FINAL).odb ECO4_PICKS=eco/eco4_picks.txt $(call layout,eco/eco4.tcl,$(ECO4)/work/eco4.log)
+	$(ECO4_ENV) ECO_START=$(ECO3_FINAL).odb ECO_PICKS=eco/eco4_picks.txt $(call layout,eco/metal_eco.tcl,$(ECO4)/work/eco4.log)
 	python3 eco/changed_nets.py $(ECO4)/work/routed.def $(ECO4)/work/changed_nets.txt $(ECO4)/work/changed.def
-	$(ECO4_ENV) ECO4_START_DIE=$(ECO3)/final/die_um $(call layout,eco/eco4_finish.tcl,$(ECO4)/final/eco4.log)
+	$(ECO4_ENV) ECO_START_DIE=$(ECO3)/final/die_um $(call layout,eco/metal_finish.tcl,$(ECO4)/final/eco4.log)
 	python3 scripts/cell_digest.py $(ECO4_FINAL).def --expect eco/release13_cells.digest | tee $(ECO4)/final/cell_digest.txt
 	for corner in slow typ fast; do \
 	    for when in before after; do \
 	        db=$$(if [ $$when = before ]; then echo $(ECO3_FINAL).odb; else echo $(ECO4_FINAL).odb; fi); \
 	        $(ECO4_ENV) CAPTURE_SDC=$(CAPTURE_SDC) DB=$$db CORNER=$$corner POINTS=$(ECO4)/work/timing_points.txt \
-	            OUT=$(ECO4)/work/timing_$${when}_$$corner.txt $(call layout,eco/eco4_timing.tcl,$(ECO4)/work/timing_$${when}_$$corner.log) || exit 1; \
+	            OUT=$(ECO4)/work/timing_$${when}_$$corner.txt $(call layout,eco/metal_timing.tcl,$(ECO4)/work/timing_$${when}_$$corner.log) || exit 1; \
 	    done; \
 	done
 	python3 eco/timing_table.py $(ECO4)/final/eco4.rpt $(ECO4)/work/timing_*_*.txt
@@ -104,9 +104,9 @@ eco4-digest-fault: $(ECO3_FINAL).odb
 eco4-repeat: $(ECO4_FINAL).def
 	rm -rf $(ECO4)/repeat
 	@mkdir -p $(ECO4)/repeat/work $(ECO4)/repeat/final
-	$(LAYOUT_ENV) ECO4=$(ECO4)/repeat ECO4_START=$(ECO3_FINAL).odb ECO4_PICKS=eco/eco4_picks.txt $(call layout,eco/eco4.tcl,$(ECO4)/repeat/work/eco4.log)
+	$(LAYOUT_ENV) ECO_NAME=eco4 ECO_OUT=$(ECO4)/repeat ECO_START=$(ECO3_FINAL).odb ECO_PICKS=eco/eco4_picks.txt $(call layout,eco/metal_eco.tcl,$(ECO4)/repeat/work/eco4.log)
 	python3 eco/changed_nets.py $(ECO4)/repeat/work/routed.def $(ECO4)/repeat/work/changed_nets.txt $(ECO4)/repeat/work/changed.def
-	$(LAYOUT_ENV) ECO4=$(ECO4)/repeat ECO4_START_DIE=$(ECO3)/final/die_um $(call layout,eco/eco4_finish.tcl,$(ECO4)/repeat/final/eco4.log)
+	$(LAYOUT_ENV) ECO_NAME=eco4 ECO_OUT=$(ECO4)/repeat ECO_START_DIE=$(ECO3)/final/die_um $(call layout,eco/metal_finish.tcl,$(ECO4)/repeat/final/eco4.log)
 	cmp $(ECO4_FINAL).def $(ECO4)/repeat/final/$(TOP).def
 	@echo "eco4-repeat: the second run wrote the same DEF, sha256 $$(sha256sum < $(ECO4_FINAL).def | cut -c1-16)"
 
@@ -128,6 +128,6 @@ $(ECO4_FINAL).gds: $(ECO4)/final/$(TOP)_metal_fill.gds $(ECO3_FINAL).gds $(ECO4)
 
 # Picture of the used spares and their new wires over the routed chip
 eco4-picture: runs/eco4_change.png
-runs/eco4_change.png &: $(ECO4_FINAL).def $(ECO4)/final/eco4.rpt scripts/eco4_picture.tcl
-	QT_QPA_PLATFORM=offscreen DEF=$(ECO4_FINAL).def REPORT=$(ECO4)/final/eco4.rpt OUT=runs \
-	    openroad -no_init -threads $(NUM_THREADS) -exit scripts/eco4_picture.tcl > $(ECO4)/final/picture.log 2>&1
+runs/eco4_change.png: $(ECO4_FINAL).def $(ECO4)/final/eco4.rpt scripts/change_picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(ECO4_FINAL).def REPORT=$(ECO4)/final/eco4.rpt IMAGE=runs/eco4_change.png \
+	    openroad -no_init -threads $(NUM_THREADS) -exit scripts/change_picture.tcl > $(ECO4)/final/picture.log 2>&1

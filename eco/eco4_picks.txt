@@ -1,6 +1,6 @@
 # Spare picks of release 1.4, written once by eco/spare_picks.py from release 1.3's final netlist,
 # DEF, ECO 3 report, slow-corner slack and the spares that a trial route could not reach.
-# eco/eco4.tcl replays them and never chooses again.
+# eco/metal_eco.tcl replays them and never chooses again.
 # use SPARE PIN NET: the spare input leaves its tie net for NET
 # drive SPARE PIN NEWNET INSTANCE PIN: the spare output takes over INSTANCE's pin on a new net
 # tie INSTANCE PIN TIECELL NEWNET: the pin leaves its net for the tie cell's output

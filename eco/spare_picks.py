@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Spare picks of release 1.4, chosen once from release 1.3's netlist, layout and slow-corner slack."""
+"""Spare picks of a metal-only release, chosen once from the previous release's netlist, layout and slow-corner slack."""
 import argparse
 import random
 import re
@@ -10,14 +10,17 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 from transplant import Netlist, read_liberty  # noqa: E402
 
 REGS = "u_core.u_regs."
+FIFO = "u_core.u_meas_fifo."
 WIDTH = 4096
 MASK = (1 << WIDTH) - 1
 
-RELEASE = "1.4"
+# Release picked for and the release it starts from
+START = {"1.4": "1.3", "1.5": "1.4"}
 
 # Plan's cost of one drive-2 spare 150 um from its path, slow corner
 SPARE_REACH_UM = 150.0
 SPARE_DELAY_NS = 0.72
+SPARES_PER_NET = 2
 
 
 def fail(message):
@@ -177,7 +180,7 @@ def read_positions(def_path, names):
     """Placement of the named instances, in um."""
     positions = {}
     units = 1000
-    pattern = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s+\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+    pattern = re.compile(r"^\s*-\s+(\S+)\s+(\S+)(?:\s+\+\s+SOURCE\s+\S+)?\s+\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
     with open(def_path) as stream:
         for line in stream:
             match = re.match(r"UNITS DISTANCE MICRONS (\d+)", line)
@@ -257,6 +260,19 @@ def read_slack(path):
     return slack
 
 
+def read_slack_table(points_path, table_path):
+    """Slack of the picks' points from the change's timing script: func rows in the order of the points file."""
+    points = [line.split() for line in Path(points_path).read_text().splitlines() if line.strip()]
+    rows = [line.split() for line in Path(table_path).read_text().splitlines() if line.startswith("func ")]
+    if len(rows) != len(points):
+        fail(f"{table_path} has {len(rows)} func rows for {len(points)} points")
+    slack = {}
+    for point, row in zip(points, rows):
+        key = ("pin", f"{point[1]}/{point[2]}") if point[0] == "pin" else ("net", point[1])
+        slack[key] = None if row[3] in ("INF", "-") else float(row[3])
+    return slack
+
+
 def search(netlist, functions, sequential, fill):
     """Nets and pins that the change needs, under one kind of random register state."""
     simulator = Simulator(netlist, functions, sequential, fill)
@@ -299,22 +315,21 @@ def search(netlist, functions, sequential, fill):
     return {"decode": decode, "clear": clear, "sample_drop": sample_drop, "record_drop": record_drop}
 
 
+def search_fifo(netlist, functions, sequential, fill):
+    """Buffered copies of the core reset flag and of each Gray write pointer bit, under one kind of random
+    register state."""
+    simulator = Simulator(netlist, functions, sequential, fill)
+    anywhere = lambda instance: True  # noqa: E731
+    found = {}
+    core_clear = register(netlist, "u_core.u_clk_rst.core_clear")[1]["Q"]
+    found["core_clear"] = equal_nets(simulator, simulator.value(core_clear), anywhere)
+    for bit in range(9):
+        pointer = register(netlist, f"{FIFO}wr_gray[{bit}]")[1]["Q"]
+        found[f"wr_gray{bit}"] = equal_nets(simulator, simulator.value(pointer), anywhere)
+    return found
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--netlist", required=True, help="release 1.3's final netlist")
-    parser.add_argument("--def", dest="def_path", required=True, help="release 1.3's final DEF")
-    parser.add_argument("--spares", required=True, help="ECO 3 report")
-    parser.add_argument("--table", required=True, help="spare table with the used column")
-    parser.add_argument("--liberty", nargs="+", required=True)
-    parser.add_argument("--blocked", help="spares that a trial route could not reach, with the reason")
-    parser.add_argument("--slack", help="slow-corner slack of the changed pins and nets (pick_slack.tcl)")
-    parser.add_argument("--pins", help="write the pins and nets whose slack the picks need, and stop")
-    parser.add_argument("--out", required=True)
-    args = parser.parse_args()
 
-    outputs, functions, sequential = read_liberty(args.liberty)
-    netlist = Netlist(args.netlist, outputs)
+def changes_1p4(netlist, functions, sequential):
     found = [search(netlist, functions, sequential, fill) for fill in ("uniform", "ones", "zeros")]
     decode, clear, sample_drop, record_drop = (sorted(set.intersection(*(set(run[key]) for run in found)))
                                                for key in ("decode", "clear", "sample_drop", "record_drop"))
@@ -336,6 +351,52 @@ def main():
         instance, pins = register(netlist, f"{REGS}rdata[{bit}]")
         changes.append({"what": f"ID bit {bit} reads {constant[-1]}", "load": (instance, "D"), "old": pins["D"],
                         "select": decode, "one": [constant]})
+    return changes, [f"ID read decode nets: {' '.join(decode)}", f"DROPS write nets: {' '.join(clear)}"]
+
+
+def changes_1p5(netlist, functions, sequential):
+    found = [search_fifo(netlist, functions, sequential, fill) for fill in ("uniform", "ones", "zeros")]
+    nets = {key: sorted(set.intersection(*(set(run[key]) for run in found))) for key in found[0]}
+    for key, names in nets.items():
+        if not names:
+            fail(f"no net found for {key}")
+
+    # Each synchronized read pointer bit takes the Gray write pointer's bit while the core reset is set, ahead
+    # of the decode to binary. The bit's scan path stays on the register output. The top bit comes first,
+    # since its path runs through the whole decode and so takes the nearest spare.
+    changes = []
+    for bit in reversed(range(9)):
+        pins = register(netlist, f"{FIFO}u_rd_ptr_sync.q[{bit}]")[1]
+        loads = sorted((load, pin) for load, pin in netlist.loads[pins["Q"]] if pin != "SCD")
+        if not loads:
+            fail(f"read pointer bit {bit} drives no decode")
+        changes.append({"what": f"read pointer bit {bit} on clk takes the Gray write pointer in the core reset",
+                        "load": loads[0], "more": loads[1:], "old": pins["Q"], "select": nets["core_clear"],
+                        "one": nets[f"wr_gray{bit}"]})
+    return changes, [f"core reset nets: {' '.join(nets['core_clear'])}"]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--release", required=True, choices=sorted(START))
+    parser.add_argument("--netlist", required=True, help="the start release's final netlist")
+    parser.add_argument("--def", dest="def_path", required=True, help="the start release's final DEF")
+    parser.add_argument("--spares", required=True, help="ECO 3 report, which lists the spare groups")
+    parser.add_argument("--table", required=True, help="spare table with the used column")
+    parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--blocked", help="spares that a trial route could not reach, with the reason")
+    parser.add_argument("--slack", help="slow-corner slack of the changed pins and nets (pick_slack.tcl)")
+    parser.add_argument("--slack-table", nargs=2, metavar=("POINTS", "TABLE"),
+                        help="slow-corner slack of the points written by --pins, from eco/metal_timing.tcl")
+    parser.add_argument("--pins", help="write the pins and nets whose slack the picks need, and stop")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    outputs, functions, sequential = read_liberty(args.liberty)
+    netlist = Netlist(args.netlist, outputs)
+    changes, found_lines = {"1.4": changes_1p4, "1.5": changes_1p5}[args.release](netlist, functions, sequential)
+    release = args.release
+    prefix = "eco" + release.split(".")[1]
 
     if args.pins:
         with open(args.pins, "w") as stream:
@@ -348,7 +409,7 @@ def main():
 
     # Nearest group that still holds the cell
     groups = read_spares(args.spares)
-    used = read_used(args.table, RELEASE)
+    used = read_used(args.table, release)
     loads = [change["load"][0] for change in changes]
     sources = set()
     for change in changes:
@@ -361,6 +422,8 @@ def main():
     if missing:
         fail(f"no place in the DEF for {missing}")
     slack = read_slack(args.slack) if args.slack else {}
+    if args.slack_table:
+        slack = read_slack_table(*args.slack_table)
     layers = read_layers(args.def_path, {net for change in changes for net in change["select"] + change["one"]})
     taken = set(used)
     blocked = {}
@@ -390,14 +453,25 @@ def main():
             fail(f"no group holds a free {kind}")
         return best
 
-    lines = ["# Spare picks of release 1.4, written once by eco/spare_picks.py from release 1.3's final netlist,",
+    lines = [f"# Spare picks of release {release}, written once by eco/spare_picks.py from release {START[release]}'s final netlist,",
              "# DEF, ECO 3 report, slow-corner slack and the spares that a trial route could not reach.",
-             "# eco/eco4.tcl replays them and never chooses again.",
+             "# eco/metal_eco.tcl replays them and never chooses again.",
              "# use SPARE PIN NET: the spare input leaves its tie net for NET",
              "# drive SPARE PIN NEWNET INSTANCE PIN: the spare output takes over INSTANCE's pin on a new net",
              "# tie INSTANCE PIN TIECELL NEWNET: the pin leaves its net for the tie cell's output",
              "# A net that the change touches routes anew, so a net that runs today on Metal1 to Metal3 only",
              "# is taken before a nearer one that also runs higher."]
+    # A net takes at most two spares, so that no weak driver gets a long new load for each
+    spares_on = {}
+
+    def open_nets(nets):
+        found = [net for net in nets if spares_on.get(net, 0) < SPARES_PER_NET]
+        if not found:
+            fail(f"every net of {nets} already drives {SPARES_PER_NET} spares")
+        return found
+
+    if any(change.get("more") for change in changes):
+        lines.insert(6, "# load INSTANCE PIN NEWNET: a further pin moves onto a spare output's new net")
     report = []
     for name, reason in sorted(blocked.items()):
         lines.append(f"# skipped {name}: {reason}")
@@ -410,7 +484,8 @@ def main():
         if endpoint_slack is not None and endpoint_slack < cost:
             fail(f"{load}/{load_pin} has {endpoint_slack:.3f} ns, less than the spare's {cost:.2f} ns at {distance:.0f} um")
         spare_place = groups[group][mux][1:]
-        select = min(change["select"], key=lambda net: reach(net, spare_place))
+        select = min(open_nets(change["select"]), key=lambda net: reach(net, spare_place))
+        spares_on[select] = spares_on.get(select, 0) + 1
         lines.append(f"# {change['what']}: {group}, {distance:.1f} um from {load}, slack {endpoint_slack} ns"
                      f" against {cost:.2f} ns")
         lines.append(f"use {mux} A0 {change['old']}")
@@ -421,17 +496,21 @@ def main():
         elif change["one"] == ["tie0"]:
             lines.append(f"# {mux} A1 stays on the group's tie-low net")
         else:
-            one = min(change["one"], key=lambda net: reach(net, spare_place))
+            one = min(open_nets(change["one"]), key=lambda net: reach(net, spare_place))
+            if one != select:
+                spares_on[one] = spares_on.get(one, 0) + 1
             lines.append(f"use {mux} A1 {one}")
         lines.append(f"use {mux} S {select}")
-        lines.append(f"drive {mux} X eco4_n{index} {load} {load_pin}")
+        lines.append(f"drive {mux} X {prefix}_n{index} {load} {load_pin}")
+        for other, other_pin in change.get("more", []):
+            lines.append(f"load {other} {other_pin} {prefix}_n{index}")
         report.append((change["what"], group, mux, distance, endpoint_slack, cost))
 
     Path(args.out).write_text("\n".join(lines) + "\n")
     for what, group, mux, distance, endpoint_slack, cost in report:
         print(f"PICK {mux:28s} {distance:7.1f} um  slack {endpoint_slack} ns  spare cost {cost:.2f} ns  {what}")
-    print(f"ID read decode nets: {' '.join(decode)}")
-    print(f"DROPS write nets: {' '.join(clear)}")
+    for line in found_lines:
+        print(line)
 
 
 if __name__ == "__main__":

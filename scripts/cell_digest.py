@@ -10,6 +10,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("def_path")
 parser.add_argument("--expect", help="committed digest that the DEF must match")
 parser.add_argument("--write", help="write the digest here")
+parser.add_argument("--release", default="1.3", help="release of the DEF, for the written digest's title")
 args = parser.parse_args()
 
 pattern = re.compile(r"^\s*-\s+(\S+)\s+(\S+)(?:\s+\+\s+SOURCE\s+\S+)?\s+\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
@@ -39,7 +40,7 @@ fillers = sum(1 for cell in cells if " sg13g2_fill_" in cell)
 digest = hashlib.sha256("\n".join(cells).encode()).hexdigest()
 text = f"cells {len(cells)}\nfillers {fillers}\nsha256 {digest}\n"
 if args.write:
-    Path(args.write).write_text("# Cells of release 1.3's final DEF (name, master, place, orientation), by scripts/cell_digest.py\n" + text)
+    Path(args.write).write_text(f"# Cells of release {args.release}'s final DEF (name, master, place, orientation), by scripts/cell_digest.py\n" + text)
 if args.expect:
     expected = [line for line in Path(args.expect).read_text().splitlines() if not line.startswith("#")]
     if expected != text.splitlines():

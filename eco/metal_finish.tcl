@@ -1,13 +1,14 @@
-# Release 1.4 ECO, second session: the changed nets' routes into the edited database, checks and final views
+# Metal-only change, second session: the changed nets' routes into the edited database, checks and final views
 set eco_dir [file dirname [file normalize [info script]]]
 source $eco_dir/../flow/corners.tcl
 source $eco_dir/edit_procs.tcl
 source $eco_dir/metal_procs.tcl
 source $eco_dir/metal_settings.tcl
 source $eco_dir/../tools/eco_hooks.tcl
-set eco4 $::env(ECO4)
-set work $eco4/work
-file mkdir $eco4/final
+set eco_name $::env(ECO_NAME)
+set eco_out $::env(ECO_OUT)
+set work $eco_out/work
+file mkdir $eco_out/final
 
 set ::clock_tree_built 1
 read_db $work/edited.odb
@@ -17,25 +18,25 @@ source $platform/setRC.tcl
 use_extraction_rules $platform/IHP_rcx_patterns.rules
 set block [eco_block]
 set routed [read_net_routes $work/changed.def]
-puts "eco4: routes of $routed nets read"
+puts "$eco_name: routes of $routed nets read"
 
 # Checks of the wiring
 with_output_to_variable wiring_text { set wiring_faults [count_wiring_faults] }
 puts $wiring_text
 set wiring_lines [lsearch -all -inline -regexp [split $wiring_text "\n"] {^(Loop|Open|Dead|Joint|Ring)}]
-with_output_to_variable route_check { report_route_violations $eco4/final/drc.rpt }
+with_output_to_variable route_check { report_route_violations $eco_out/final/drc.rpt }
 puts $route_check
 if {![regexp {Number of violations = (\d+)} $route_check - route_violations]} { set route_violations "not reported" }
-set antenna_violations [check_antennas -report_file $eco4/final/antenna.rpt]
+set antenna_violations [check_antennas -report_file $eco_out/final/antenna.rpt]
 
 # Final views
-set final $eco4/final/$top
+set final $eco_out/final/$top
 write_db $final.odb
 write_def $final.def
 write_verilog -remove_cells [list $bondpad $pad_corner {*}$pad_fillers {*}$filler_masters] $final.v
-file copy -force $::env(ECO4_START_DIE) $eco4/final/die_um
+file copy -force $::env(ECO_START_DIE) $eco_out/final/die_um
 
-# Wires against release 1.3: rerouted nets and the layers whose shapes changed
+# Wires against the start: rerouted nets and the layers whose shapes changed
 set start [dict create]
 set stream [open $work/start_shapes.txt]
 while {[gets $stream line] >= 0} { dict set start [lindex $line 0] [lindex $line 1] }
@@ -59,7 +60,7 @@ foreach net [$block getNets] {
     lappend rerouted [list $name [format %.1f [microns [expr {[$net getWire] eq "NULL" ? 0 : [[$net getWire] getLength]}]]] $layers]
 }
 
-# Cells against release 1.3, fillers included
+# Cells against the start, fillers included
 set start_cells [dict create]
 set stream [open $work/start_cells.txt]
 while {[gets $stream line] >= 0} { dict set start_cells [lindex $line 0] [lindex $line 1] }
@@ -87,7 +88,7 @@ while {[gets $stream line] >= 0} { lappend edits $line }
 close $stream
 set layer_order {Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5 TopVia1 TopMetal1 TopVia2 TopMetal2}
 set mask_list [lmap layer $layer_order { expr {[dict exists $masks $layer] ? $layer : [continue]} }]
-set out [open $eco4/final/eco4.rpt w]
+set out [open $eco_out/final/$eco_name.rpt w]
 puts $out "edits [llength $edits]"
 foreach line $edits { puts $out "  $line" }
 puts $out "spares used"

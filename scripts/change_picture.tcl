@@ -1,4 +1,4 @@
-# Spares in use and the changed nets over the routed chip, and a close view of the regs unit where they meet
+# Spares in use and the changed nets over the routed chip, in a close view of where they meet
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 read_lef $platform/lef/sg13g2_tech.lef
@@ -37,7 +37,7 @@ set dbu [$block getDbUnitsPerMicron]
 set margin 20
 set area [list [expr {[tcl::mathfunc::min {*}$xs] / double($dbu) - $margin}] [expr {[tcl::mathfunc::min {*}$ys] / double($dbu) - $margin}] \
     [expr {[tcl::mathfunc::max {*}$xs] / double($dbu) + $margin}] [expr {[tcl::mathfunc::max {*}$ys] / double($dbu) + $margin}]]
-puts "eco4 picture: [llength $used] spares, [llength $changed] nets in [format {%.1f %.1f %.1f %.1f} {*}$area] um"
+puts "change picture: [llength $used] spares, [llength $changed] nets in [format {%.1f %.1f %.1f %.1f} {*}$area] um"
 
 proc draw {} {
     global used changed area
@@ -46,6 +46,6 @@ proc draw {} {
     gui::set_display_controls "Misc/Scale bar" visible true
     foreach name $used { select -type Inst -name $name -highlight 4 }
     foreach name $changed { select -type Net -name $name -highlight 2 }
-    save_image -area $area -width 1000 $::env(OUT)/eco4_change.png
+    save_image -area $area -width 1000 $::env(IMAGE)
 }
 gui::show draw false

@@ -1,5 +1,5 @@
 # Setup and hold slack through each changed net and at each changed register input, in func, shift and capture,
-# at one corner, on one database. The runs before and after the change go into the ECO 4 report side by side.
+# at one corner, on one database. The runs before and after the change go into the change's report side by side.
 source [file join [file dirname [file normalize [info script]]] .. flow common.tcl]
 set corner $::env(CORNER)
 array set cell_suffix {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
@@ -64,4 +64,4 @@ foreach mode {func shift capture} scene [list $corner shift_$corner capture_$cor
     }
 }
 close $out
-puts "ECO4 TIMING DONE"
+puts "METAL TIMING DONE"
