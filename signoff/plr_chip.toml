@@ -1,5 +1,5 @@
 # Release 1.0
-include = "signoff/plr_chip_common.toml"
+include = ["signoff/plr_chip_common.toml", "signoff/plr_chip_read_pointer.toml"]
 design = "design.json"
 
 [vars]

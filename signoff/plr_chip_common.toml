@@ -126,8 +126,8 @@ reason = "register address, write data and read data, held while their toggle cr
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_meas_fifo.wr_gray", "u_core.u_meas_fifo.rd_gray"]
-reason = "measurement FIFO Gray pointers, synchronized each way"
+from = ["u_core.u_meas_fifo.wr_gray"]
+reason = "measurement FIFO write pointer in Gray code, one count a clk cycle, synchronized into the SPI domain"
 
 [[crossing]]
 scheme = "synchroniser"

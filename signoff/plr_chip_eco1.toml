@@ -1,5 +1,5 @@
 # Release 1.1: the PERF_LOOP_LAT fix as a functional ECO on release 1.0's routed database
-include = "signoff/plr_chip_common.toml"
+include = ["signoff/plr_chip_common.toml", "signoff/plr_chip_read_pointer.toml"]
 design = "$build/eco1/design.json"
 
 [vars]

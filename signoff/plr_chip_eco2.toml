@@ -1,5 +1,5 @@
 # Release 1.2: the scan capture mode signed off beside func and shift
-include = ["signoff/plr_chip_common.toml", "signoff/plr_chip_eco2.limits.toml"]
+include = ["signoff/plr_chip_common.toml", "signoff/plr_chip_read_pointer.toml", "signoff/plr_chip_eco2.limits.toml"]
 design = "$build/eco2/design.json"
 
 [vars]

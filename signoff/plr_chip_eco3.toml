@@ -1,5 +1,5 @@
 # Release 1.3: spare cell groups added by ECO to release 1.2's layout, in func, shift and capture
-include = ["signoff/plr_chip_common.toml", "signoff/plr_chip_eco3.limits.toml"]
+include = ["signoff/plr_chip_common.toml", "signoff/plr_chip_read_pointer.toml", "signoff/plr_chip_eco3.limits.toml"]
 design = "$build/eco2/design.json"
 
 [vars]

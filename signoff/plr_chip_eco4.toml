@@ -1,5 +1,5 @@
 # Release 1.4: metal-only change on release 1.3's layout with its spare cells, in func, shift and capture
-include = ["signoff/plr_chip_common.toml", "signoff/plr_chip_eco4.limits.toml"]
+include = ["signoff/plr_chip_common.toml", "signoff/plr_chip_read_pointer.toml", "signoff/plr_chip_eco4.limits.toml"]
 design = "$build/eco4/design.json"
 
 [vars]
