@@ -1,9 +1,10 @@
-# Release 1.4 testbench: the drops_clear run on release 1.3's RTL, which must fail, and on release 1.4's
+# Release 1.4 testbench: the drops_clear run on release 1.3's RTL, which must fail, and on release 1.4's and 1.5's
 
 ECO4_BENCH := $(BUILD)/eco4_bench
-ECO4_BENCH_RELEASES := 1.3 1.4
+ECO4_BENCH_RELEASES := 1.3 1.4 1.5
 ECO4_RTL_PATCHES_1.3 := eco/rtl.patch
 ECO4_RTL_PATCHES_1.4 := eco/rtl.patch eco/rtl4.patch
+ECO4_RTL_PATCHES_1.5 := eco/rtl.patch eco/rtl4.patch eco/rtl5.patch
 ECO4_TB_PATCHES := eco/tb.patch eco/tb4.patch
 ECO4_BENCH_RUN := +test=drops_clear
 
@@ -41,7 +42,7 @@ $(ECO4_BENCH)/$(1)/files.f: $(ECO4_RTL_PATCHES_$(1)) $(ECO4_TB_PATCHES) design.j
 endef
 $(foreach release,$(ECO4_BENCH_RELEASES),$(eval $(call eco4_bench_release,$(release))))
 
-# Release 1.3 must fail on the DROPS rule and the ID alone, and release 1.4 must pass with the
+# Release 1.3 must fail on the DROPS rule and the ID alone, and releases 1.4 and 1.5 must pass with the
 # record count's clear at 0xFFFF run, not skipped.
 eco4-bench: $(foreach release,$(ECO4_BENCH_RELEASES),$(ECO4_BENCH)/$(release)/files.f)
 	@for release in $(ECO4_BENCH_RELEASES); do \
@@ -61,4 +62,7 @@ eco4-bench: $(foreach release,$(ECO4_BENCH_RELEASES),$(ECO4_BENCH)/$(release)/fi
 	    echo "eco4-bench: release 1.3 failed on more than the DROPS rule and the ID"; exit 1; fi; \
 	if grep -q '^BENCH FAIL' $$log14 || ! grep -q '^BENCH PASS' $$log14; then echo "eco4-bench: drops_clear failed on release 1.4"; exit 1; fi; \
 	grep -q 'record drop, from 0xFFFF' $$log14 || { echo "eco4-bench: the record count's clear at 0xFFFF did not run on release 1.4"; exit 1; }; \
-	echo "eco4-bench: drops_clear fails on release 1.3 and passes on release 1.4"
+	log15=$(ECO4_BENCH)/1.5/drops_clear.log; \
+	if grep -q '^BENCH FAIL' $$log15 || ! grep -q '^BENCH PASS' $$log15; then echo "eco4-bench: drops_clear failed on release 1.5"; exit 1; fi; \
+	grep -q 'record drop, from 0xFFFF' $$log15 || { echo "eco4-bench: the record count's clear at 0xFFFF did not run on release 1.5"; exit 1; }; \
+	echo "eco4-bench: drops_clear fails on release 1.3 and passes on releases 1.4 and 1.5"
