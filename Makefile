@@ -165,33 +165,38 @@ runs/placed.png: $(BUILD)/place/place.odb scripts/placed_picture.tcl
 
 # Whole sign-off of the current release: the command in each mode at every corner, then the project's own checks on
 # its results. Every check runs. The target fails unless the verdict is SIGNOFF PASS and each own check passes.
-# Each earlier release stays runnable by its own target, signoff-release-1.0 to signoff-release-1.3, whose verdict
+# Each earlier release stays runnable by its own target, signoff-release-1.0 to signoff-release-1.4, whose verdict
 # make signoff-verdict SIGNOFF_SUMMARY=... reads.
 OWN_CHECKS := check-floorplan scan-shift four-state clock-tree supply-current
-SIGNOFF_CURRENT := 1.4
-SIGNOFF_RELEASES := 1.0 1.1 1.2 1.3 1.4
+SIGNOFF_CURRENT := 1.5
+SIGNOFF_RELEASES := 1.0 1.1 1.2 1.3 1.4 1.5
 SIGNOFF_CONFIG_1.0 := signoff/$(TOP).toml
 SIGNOFF_CONFIG_1.1 := signoff/$(TOP)_eco1.toml
 SIGNOFF_CONFIG_1.2 := signoff/$(TOP)_eco2.toml
 SIGNOFF_CONFIG_1.3 := signoff/$(TOP)_eco3.toml
 SIGNOFF_CONFIG_1.4 := signoff/$(TOP)_eco4.toml
+SIGNOFF_CONFIG_1.5 := signoff/$(TOP)_eco5.toml
 SIGNOFF_RUN_1.0 := full
 SIGNOFF_RUN_1.1 := eco1_full
 SIGNOFF_RUN_1.2 := eco2_full
 SIGNOFF_RUN_1.3 := eco3_full
 SIGNOFF_RUN_1.4 := eco4_full
+SIGNOFF_RUN_1.5 := eco5_full
 SIGNOFF_SUMMARY_1.0 := $(SIGNOFF_OUT)/summary.txt
 SIGNOFF_SUMMARY_1.1 := $(SIGNOFF_OUT)/eco1_summary.txt
 SIGNOFF_SUMMARY_1.2 := $(SIGNOFF_OUT)/eco2_summary.txt
 SIGNOFF_SUMMARY_1.3 := $(SIGNOFF_OUT)/eco3_summary.txt
 SIGNOFF_SUMMARY_1.4 := $(SIGNOFF_OUT)/eco4_summary.txt
+SIGNOFF_SUMMARY_1.5 := $(SIGNOFF_OUT)/eco5_summary.txt
 # Release 1.2 adds the capture simulation and its planted faults, release 1.3 the spare checks' planted faults,
-# release 1.4 the start digest's planted fault and the DROPS run with its deposit on release 1.3's and 1.4's RTL
+# release 1.4 the start digest's planted fault and the DROPS run with its deposit on release 1.3's and 1.4's RTL,
+# release 1.5 its own start digest's planted fault and the FIFO flush run on release 1.4's and 1.5's RTL
 OWN_CHECKS_1.0 := $(OWN_CHECKS)
 OWN_CHECKS_1.1 := $(OWN_CHECKS)
 OWN_CHECKS_1.2 := $(OWN_CHECKS) capture-sim capture-sim-faults
 OWN_CHECKS_1.3 := $(OWN_CHECKS) capture-sim capture-sim-faults spare-check-faults
 OWN_CHECKS_1.4 := $(OWN_CHECKS) capture-sim capture-sim-faults spare-check-faults eco4-digest-fault eco4-bench
+OWN_CHECKS_1.5 := $(OWN_CHECKS) capture-sim capture-sim-faults spare-check-faults eco5-digest-fault eco4-bench eco5-bench
 
 signoff: signoff-release-$(SIGNOFF_CURRENT)
 	@echo "release $(SIGNOFF_CURRENT)"
@@ -233,6 +238,8 @@ include eco/eco2.mk
 include eco/eco3.mk
 include eco/eco4.mk
 include eco/eco4_bench.mk
+include eco/eco5.mk
+include eco/eco5_bench.mk
 
 # Release 1.1 sign-off inputs, named by the ECO's include
 signoff-release-1.1: $(ECO_FINAL).gds $(ECO)/design.json $(ECO)/synth/$(TOP).v $(BONDPAD_VIEWS)
@@ -245,6 +252,9 @@ signoff-release-1.3: $(ECO3_FINAL).gds $(ECO2)/design.json $(ECO)/synth/$(TOP).v
 
 # Release 1.4 is the metal-only change on release 1.3's layout, with its own RTL copies, netlist and bench list
 signoff-release-1.4: $(ECO4_FINAL).gds $(ECO4)/design.json $(ECO4)/synth/$(TOP).v $(BONDPAD_VIEWS)
+
+# Release 1.5 is the metal-only change on release 1.4's layout, with its own RTL copies and netlist and release 1.4's bench list
+signoff-release-1.5: $(ECO5_FINAL).gds $(ECO5)/design.json $(ECO5)/synth/$(TOP).v $(BONDPAD_VIEWS)
 
 # Sign-off runs go one at a time. Three runs side by side, and then two, ran out of memory when their DRC steps
 # met (each run holds about 9 GB itself, and one DRC deck has taken 18 GB).

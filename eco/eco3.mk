@@ -44,5 +44,5 @@ spare-budget:
 # Where the groups stand and which release used each spare, for the integration notes
 .PHONY: spare-table
 spare-table: doc/spare_groups.csv
-doc/spare_groups.csv: $(ECO3)/final/eco3.rpt scripts/spare_table.py eco/eco4_picks.txt
-	python3 scripts/spare_table.py $< --used 1.4=eco/eco4_picks.txt --out $@
+doc/spare_groups.csv: $(ECO3)/final/eco3.rpt scripts/spare_table.py eco/eco4_picks.txt eco/eco5_picks.txt
+	python3 scripts/spare_table.py $< --used 1.4=eco/eco4_picks.txt 1.5=eco/eco5_picks.txt --out $@

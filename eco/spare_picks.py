@@ -21,6 +21,10 @@ START = {"1.4": "1.3", "1.5": "1.4"}
 SPARE_REACH_UM = 150.0
 SPARE_DELAY_NS = 0.72
 SPARES_PER_NET = 2
+# A select copy from a cell of drive 4 or more may take four
+STRONG_DRIVE = 4
+SPARES_PER_STRONG_NET = 4
+MAX_FANOUT = 8
 
 
 def fail(message):
@@ -211,8 +215,8 @@ def read_spares(report_path):
 
 
 def read_used(table_path, release):
-    """Spares that an earlier release took, from the spare table's used column. This release's own entries
-    are left out, so that the picks come out the same after the table records them."""
+    """Spares that an earlier release took, from the spare table's used column. This release's own entries and
+    later ones are left out, so that the picks come out the same after the table records them."""
     used = set()
     for line in Path(table_path).read_text().splitlines():
         if line.startswith("#") or line.startswith("group,"):
@@ -221,7 +225,7 @@ def read_used(table_path, release):
         if len(fields) > 16 and fields[16]:
             for item in fields[16].split(" "):
                 name, _, taken_by = item.partition(":")
-                if taken_by != release:
+                if float(taken_by) < float(release):
                     used.add(name)
     return used
 
@@ -315,17 +319,45 @@ def search(netlist, functions, sequential, fill):
     return {"decode": decode, "clear": clear, "sample_drop": sample_drop, "record_drop": record_drop}
 
 
-def search_fifo(netlist, functions, sequential, fill):
-    """Buffered copies of the core reset flag and of each Gray write pointer bit, under one kind of random
-    register state."""
-    simulator = Simulator(netlist, functions, sequential, fill)
-    anywhere = lambda instance: True  # noqa: E731
+def buffered_copies(netlist, functions, net, inverted_start=False):
+    """Nets that carry the net's value or its complement through buffers and inverters alone, with their stage
+    count. Simulation over random register states would also take a gate whose other inputs are 1 in all but
+    rare states."""
     found = {}
-    core_clear = register(netlist, "u_core.u_clk_rst.core_clear")[1]["Q"]
-    found["core_clear"] = equal_nets(simulator, simulator.value(core_clear), anywhere)
+    queue = [(net, inverted_start, 0)]
+    while queue:
+        current, inverted, depth = queue.pop(0)
+        if current in found:
+            continue
+        found[current] = (inverted, depth)
+        for load, _ in netlist.loads[current]:
+            master, pins = netlist.instances[load]
+            inputs = [pin for pin, value in pins.items() if value and (master, pin) not in functions]
+            outputs = [pin for pin in pins if (master, pin) in functions]
+            if len(inputs) != 1 or len(outputs) != 1:
+                continue
+            function = functions[(master, outputs[0])].replace(" ", "")
+            if function == inputs[0]:
+                queue.append((pins[outputs[0]], inverted, depth + 1))
+            elif function in (f"~{inputs[0]}", f"~({inputs[0]})"):
+                queue.append((pins[outputs[0]], not inverted, depth + 1))
+    return found
+
+
+def register_value(netlist, name):
+    """Output net of a register and whether it holds the complement. A register that resets to 1 is mapped
+    onto the library's reset-to-0 flop with its value inverted, which synthesis marks in the name."""
+    instance, pins = register(netlist, name)
+    return pins["Q"], re.search(r"\$_DFFE?_[PN][PN]1[PN]?_$", instance) is not None
+
+
+def search_fifo(netlist, functions):
+    """Copies of the core reset flag in either polarity with their stage counts, and true copies of each Gray
+    write pointer bit."""
+    found = {"core_clear": buffered_copies(netlist, functions, *register_value(netlist, "u_core.u_clk_rst.core_clear"))}
     for bit in range(9):
-        pointer = register(netlist, f"{FIFO}wr_gray[{bit}]")[1]["Q"]
-        found[f"wr_gray{bit}"] = equal_nets(simulator, simulator.value(pointer), anywhere)
+        copies = buffered_copies(netlist, functions, *register_value(netlist, f"{FIFO}wr_gray[{bit}]"))
+        found[f"wr_gray{bit}"] = sorted(net for net, (inverted, _) in copies.items() if not inverted)
     return found
 
 
@@ -355,15 +387,22 @@ def changes_1p4(netlist, functions, sequential):
 
 
 def changes_1p5(netlist, functions, sequential):
-    found = [search_fifo(netlist, functions, sequential, fill) for fill in ("uniform", "ones", "zeros")]
-    nets = {key: sorted(set.intersection(*(set(run[key]) for run in found))) for key in found[0]}
+    nets = search_fifo(netlist, functions)
     for key, names in nets.items():
         if not names:
             fail(f"no net found for {key}")
 
     # Each synchronized read pointer bit takes the Gray write pointer's bit while the core reset is set, ahead
     # of the decode to binary. The bit's scan path stays on the register output. The top bit comes first,
-    # since its path runs through the whole decode and so takes the nearest spare.
+    # since its path runs through the whole decode and so takes the nearest spare. The select path runs
+    # through the decode too, so it takes an early copy of the flag from a strong driver, in either polarity,
+    # with the data inputs swapped for the complement.
+    strength = {}
+    for net in nets["core_clear"]:
+        master = netlist.instances[netlist.driver[net][0]][0]
+        match = re.search(r"_(\d+)$", master)
+        strength[net] = int(match.group(1)) if match else 1
+    select_info = {net: (inverted, depth, strength[net]) for net, (inverted, depth) in nets["core_clear"].items()}
     changes = []
     for bit in reversed(range(9)):
         pins = register(netlist, f"{FIFO}u_rd_ptr_sync.q[{bit}]")[1]
@@ -371,9 +410,9 @@ def changes_1p5(netlist, functions, sequential):
         if not loads:
             fail(f"read pointer bit {bit} drives no decode")
         changes.append({"what": f"read pointer bit {bit} on clk takes the Gray write pointer in the core reset",
-                        "load": loads[0], "more": loads[1:], "old": pins["Q"], "select": nets["core_clear"],
-                        "one": nets[f"wr_gray{bit}"]})
-    return changes, [f"core reset nets: {' '.join(nets['core_clear'])}"]
+                        "load": loads[0], "more": loads[1:], "old": pins["Q"], "select": sorted(select_info),
+                        "select_info": select_info, "one": nets[f"wr_gray{bit}"]})
+    return changes, [f"core reset nets: {len(select_info)}"]
 
 
 def main():
@@ -461,13 +500,17 @@ def main():
              "# tie INSTANCE PIN TIECELL NEWNET: the pin leaves its net for the tie cell's output",
              "# A net that the change touches routes anew, so a net that runs today on Metal1 to Metal3 only",
              "# is taken before a nearer one that also runs higher."]
-    # A net takes at most two spares, so that no weak driver gets a long new load for each
+    # A net takes at most two spares, or four for a strong select driver, so that no weak driver gets a long
+    # new load for each, and stays within the library's fanout limit
     spares_on = {}
 
-    def open_nets(nets):
-        found = [net for net in nets if spares_on.get(net, 0) < SPARES_PER_NET]
+    def open_nets(nets, info=None):
+        def limit(net):
+            return SPARES_PER_STRONG_NET if info and info[net][2] >= STRONG_DRIVE else SPARES_PER_NET
+        found = [net for net in nets if spares_on.get(net, 0) < limit(net)
+                 and len(netlist.loads[net]) + spares_on.get(net, 0) < MAX_FANOUT]
         if not found:
-            fail(f"every net of {nets} already drives {SPARES_PER_NET} spares")
+            fail(f"every net of {nets} already drives its spares or {MAX_FANOUT} pins")
         return found
 
     if any(change.get("more") for change in changes):
@@ -484,11 +527,19 @@ def main():
         if endpoint_slack is not None and endpoint_slack < cost:
             fail(f"{load}/{load_pin} has {endpoint_slack:.3f} ns, less than the spare's {cost:.2f} ns at {distance:.0f} um")
         spare_place = groups[group][mux][1:]
-        select = min(open_nets(change["select"]), key=lambda net: reach(net, spare_place))
+        info = change.get("select_info")
+        if info:
+            strong = [net for net in change["select"] if info[net][2] >= STRONG_DRIVE]
+            select = min(open_nets(strong or change["select"], info),
+                         key=lambda net: (info[net][1], reach(net, spare_place)))
+        else:
+            select = min(open_nets(change["select"]), key=lambda net: reach(net, spare_place))
+        swapped = bool(info and info[select][0])
+        zero, one_pin = ("A1", "A0") if swapped else ("A0", "A1")
         spares_on[select] = spares_on.get(select, 0) + 1
         lines.append(f"# {change['what']}: {group}, {distance:.1f} um from {load}, slack {endpoint_slack} ns"
-                     f" against {cost:.2f} ns")
-        lines.append(f"use {mux} A0 {change['old']}")
+                     f" against {cost:.2f} ns" + (", select inverted" if swapped else ""))
+        lines.append(f"use {mux} {zero} {change['old']}")
         if change["one"] == ["tie1"]:
             # The select itself stands for the 1, as S ? S : old is S ? 1 : old. A tie-high cell that drives a pin
             # for the first time counts as a new cell in the frozen netlist.
@@ -499,7 +550,7 @@ def main():
             one = min(open_nets(change["one"]), key=lambda net: reach(net, spare_place))
             if one != select:
                 spares_on[one] = spares_on.get(one, 0) + 1
-            lines.append(f"use {mux} A1 {one}")
+            lines.append(f"use {mux} {one_pin} {one}")
         lines.append(f"use {mux} S {select}")
         lines.append(f"drive {mux} X {prefix}_n{index} {load} {load_pin}")
         for other, other_pin in change.get("more", []):

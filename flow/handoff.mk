@@ -1,7 +1,7 @@
 # Hand-off views of the signed-off layouts, into $(BUILD)/handoff for release 1.0, $(BUILD)/handoff_eco1 for 1.1
 # and $(BUILD)/handoff_eco2 for 1.2, which is release 1.1's layout with the capture mode's constraints, and
-# $(BUILD)/handoff_eco3 for 1.3, the spare ECO's layout in the same three modes, and $(BUILD)/handoff_eco4 for
-# 1.4, the metal-only change on that layout
+# $(BUILD)/handoff_eco3 for 1.3, the spare ECO's layout in the same three modes, $(BUILD)/handoff_eco4 for
+# 1.4, the metal-only change on that layout, and $(BUILD)/handoff_eco5 for 1.5, the next one
 # The views are taken from the build as sign-off read it, so no rule here depends on a layout stage. A stage
 # that make saw as out of date would otherwise be rebuilt under a finished sign-off.
 
@@ -20,6 +20,10 @@ HANDOFF_MODES := func shift capture
 else ifeq ($(RELEASE),1.4)
 HANDOFF ?= $(BUILD)/handoff_eco4
 HANDOFF_FINAL ?= $(BUILD)/eco4/final/$(TOP)
+HANDOFF_MODES := func shift capture
+else ifeq ($(RELEASE),1.5)
+HANDOFF ?= $(BUILD)/handoff_eco5
+HANDOFF_FINAL ?= $(BUILD)/eco5/final/$(TOP)
 HANDOFF_MODES := func shift capture
 else
 HANDOFF ?= $(BUILD)/handoff
@@ -43,6 +47,7 @@ handoff:
 	$(MAKE) --no-print-directory handoff-release RELEASE=1.2
 	$(MAKE) --no-print-directory handoff-release RELEASE=1.3
 	$(MAKE) --no-print-directory handoff-release RELEASE=1.4
+	$(MAKE) --no-print-directory handoff-release RELEASE=1.5
 
 handoff-release: $(HANDOFF)/readback.txt
 

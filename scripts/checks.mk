@@ -5,7 +5,8 @@ include tools/checks_tools.mk
 # RELEASE=1.1 reads the ECO's database, netlists and sign-off run. Release 1.2 is that database with its own
 # sign-off run and bench list. Release 1.3 is the spare ECO's layout with release 1.2's chains, netlists and bench
 # list, and its floorplan check also measures the spare groups. Release 1.4 is the metal-only change on that layout,
-# with its own RTL copies, netlists and bench list and the same chains. Any input can also be set on its own.
+# with its own RTL copies, netlists and bench list and the same chains, and release 1.5 the next one on release 1.4's
+# layout. Any input can also be set on its own.
 RELEASE ?= 1.0
 ifeq ($(RELEASE),1.0)
 SIGNOFF_FULL ?= $(SIGNOFF_OUT)/full
@@ -67,8 +68,21 @@ FOUR_STATE_DESIGN ?= $(BUILD)/eco4/design.json
 FOUR_STATE_NETLIST ?= $(BUILD)/eco4/synth/$(TOP).v
 ROUTED_DEF ?= $(BUILD)/eco4/final/$(TOP).def
 IR_EM_OUT ?= $(BUILD)/eco4/ir_em
+else ifeq ($(RELEASE),1.5)
+SIGNOFF_FULL ?= $(SIGNOFF_OUT)/eco5_full
+CHECKS_OUT ?= $(BUILD)/eco5/checks
+FLOORPLAN_DEF ?= $(BUILD)/eco5/final/$(TOP).def
+FLOORPLAN_SCAN_REPORT ?= $(BUILD)/eco1/final/scan_chains.rpt
+FLOORPLAN_SPARES ?= eco/spare_settings.tcl
+SCAN_NETLIST ?= $(BUILD)/eco5/final/$(TOP).v
+SCAN_REPORT ?= $(BUILD)/eco1/final/scan_chains.rpt
+CAPTURE_SCAN_REPORT ?= $(BUILD)/eco1/final/scan_chains.rpt
+FOUR_STATE_DESIGN ?= $(BUILD)/eco5/design.json
+FOUR_STATE_NETLIST ?= $(BUILD)/eco5/synth/$(TOP).v
+ROUTED_DEF ?= $(BUILD)/eco5/final/$(TOP).def
+IR_EM_OUT ?= $(BUILD)/eco5/ir_em
 else
-$(error RELEASE is 1.0, 1.1, 1.2, 1.3 or 1.4, not '$(RELEASE)')
+$(error RELEASE is 1.0, 1.1, 1.2, 1.3, 1.4 or 1.5, not '$(RELEASE)')
 endif
 FOUR_STATE_RTL ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(FOUR_STATE_DESIGN))
 ROUTED_SPEF ?= $(wildcard $(SIGNOFF_FULL)/parasitics/slow_1p08V_125C.spef)
@@ -197,12 +211,12 @@ capture-sim-faults:
 	    $(call expect_failure,$(capture_sim) --patterns $(NUM_THREADS) --out $(CAPTURE_OUT)/fault_$$fault --fault $$fault,capture_$$fault); \
 	done
 
-# A spare taken out of the layout, and one spare flop's clock pin moved onto a core clock leaf, on release 1.3 or 1.4
+# A spare taken out of the layout, and one spare flop's clock pin moved onto a core clock leaf, on release 1.3, 1.4 or 1.5
 # Each run must also fail on the check that the fault aims at, not on a missing input.
 expect_reason = grep -q '$(1)' $(CHECKS_OUT)/faults/$(2).txt || { echo "$(2): failed, but not on '$(1)'"; exit 1; }
 
 spare-check-faults:
-	$(if $(filter 1.3 1.4,$(RELEASE)),,$(error spare-check-faults runs on release 1.3 or 1.4, not '$(RELEASE)'))
+	$(if $(filter 1.3 1.4 1.5,$(RELEASE)),,$(error spare-check-faults runs on release 1.3, 1.4 or 1.5, not '$(RELEASE)'))
 	@mkdir -p $(CHECKS_OUT)/faults
 	@$(call expect_failure,$(check_floorplan) --inject spares_removed,floorplan_spares_removed)
 	@$(call expect_reason,^FAIL  spare groups: 0 groups,floorplan_spares_removed)

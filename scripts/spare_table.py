@@ -60,7 +60,7 @@ for entry in args.used:
         fields = line.split()
         if not fields or fields[0].startswith("#"):
             continue
-        names = {"use": [fields[1]], "drive": [fields[1]], "tie": [fields[1], fields[3]]}.get(fields[0])
+        names = {"use": [fields[1]], "drive": [fields[1]], "tie": [fields[1], fields[3]], "load": []}.get(fields[0])
         if names is None:
             fail(f"unparsed pick line: {line!r}")
         for name in names:
