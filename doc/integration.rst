@@ -881,9 +881,9 @@ trial route could not reach goes into ``eco/spare_blocked.txt`` with its
 reason, and the picks are made again. The committed pick file is then final.
 
 ``make eco4`` first checks release 1.3's DEF against
-``eco/release13_cells.digest``. ``eco/eco4.tcl`` replays the picks, strips
+``eco/release13_cells.digest``. ``eco/metal_eco.tcl`` replays the picks, strips
 the wires of every changed net, holds every other net's wires as special
-wiring and routes the changed nets. ``eco/eco4_finish.tcl`` puts those routes
+wiring and routes the changed nets. ``eco/metal_finish.tcl`` puts those routes
 into the edited database, checks wiring, spacing and antennas, and compares
 each net's shapes with release 1.3 for the rerouted nets and the mask list.
 Timing runs before and after give each changed path's slack in every mode at
@@ -898,6 +898,73 @@ route anew too, and can come close to held wires in a dense group.
 
 ``make handoff`` writes release 1.4's views into ``build/handoff_eco4``, in
 ``func``, ``shift`` and ``capture``, each read back.
+
+Release 1.5
+-----------
+
+Release 1.5 is release 1.4's layout with new metal and no other change: every
+cell, filler included, keeps its master, place and orientation. It changes
+one thing that software sees.
+
+.. list-table::
+   :header-rows: 1
+
+   * - While ``CTRL.CORE_RESET`` is set
+     - Releases 1.0 to 1.4
+     - Release 1.5
+   * - ``STATUS`` level, full, level reached
+     - the old level until the flush crosses, then 0, and for one core cycle
+       a wrong level when the read pointer's bits reach their synchronizer
+       apart
+     - 0 from the second core cycle
+   * - ``irq`` from the level
+     - as the level, so it can rise for one core cycle with nothing to read
+     - low
+
+``ID`` still reads 0x504C5202. Software that ignores ``irq`` and ``STATUS``
+while it holds ``CTRL.CORE_RESET`` set works with every release.
+
+Spares used
+~~~~~~~~~~~
+
+Each of the nine synchronized read pointer bits
+(``u_core.u_meas_fifo.u_rd_ptr_sync.q[b]``) takes a MUX2 between its
+synchronizer and the Gray decode, with the write pointer's Gray bit and a
+copy of ``core_clear`` on its other inputs. The synchronizer's output keeps
+its scan connection.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Spare
+   * - 8 to 4
+     - ``spare_x03_y11_mux2``, ``spare_x04_y11_mux2``, ``spare_x04_y10_mux2``,
+       ``spare_x05_y11_mux2``, ``spare_x02_y10_mux2``
+   * - 3 to 0
+     - ``spare_x05_y10_mux2``, ``spare_x01_y10_mux2``, ``spare_x06_y11_mux2``,
+       ``spare_x05_y09_mux2``
+
+Of the 111 MUX2 cells 98 are left, and every other kind is untouched, the
+222 spare flops included. ``doc/spare_groups.csv`` marks the spares of both
+releases.
+
+How the change was made
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL change is ``eco/rtl5.patch``, applied after releases 1.1's and 1.4's
+patches. ``make eco5-picks`` ran once and wrote ``eco/eco5_picks.txt``, with
+slack from ``eco/metal_timing.tcl`` on release 1.4's database. ``make eco5``
+checks release 1.4's DEF against ``eco/release14_cells.digest`` and runs
+``eco/metal_eco.tcl`` and ``eco/metal_finish.tcl`` as release 1.4 did, into
+``build/eco5/final/eco5.rpt``. Four changed nets ran on Metal4 and Metal5
+before (read pointer bits 2 and 8, which also reach scan flops far away, and
+two ``core_clear`` copies), so the mask list is every layer from Metal1 to
+Metal5. Each MUX2 takes its select from an early ``core_clear`` copy that a
+cell of drive 4 or more drives, since the select path runs through the whole
+Gray decode. ``make eco5-bench`` runs the flush
+sweep on release 1.4's RTL, which fails, and on release 1.5's, which passes.
+``make handoff`` writes release 1.5's views into ``build/handoff_eco5``.
 
 Known weaknesses
 ----------------

@@ -504,13 +504,17 @@ revision, which changes with each release that software must tell apart:
      - 0x504C52
    * - [7:0]
      - revision
-     - 0x01 in releases 1.0 to 1.3 (``ID`` reads 0x504C5201), 0x02 from
-       release 1.4 (0x504C5202)
+     - 0x01 in releases 1.0 to 1.3 (``ID`` reads 0x504C5201), 0x02 in
+       releases 1.4 and 1.5 (0x504C5202)
 
 In release 1.0, ``PERF_LOOP_LAT`` can miss an update when the samples at an
 epoch end are popped five core cycles apart. Releases 1.1 to 1.3 have the fix
 but read the same revision, so software must treat every part that reads
-revision 0x01 as one that may have that fault.
+revision 0x01 as one that may have that fault. Up to release 1.4 the FIFO
+level can read a wrong value, with ``irq`` high, for one core cycle of a core
+reset with unread records. Software that ignores ``irq`` and ``STATUS`` while
+it holds ``CTRL.CORE_RESET`` set runs on every release, so release 1.5 keeps
+revision 0x02.
 
 A disabled channel neither accumulates, dumps nor reports, and its NCOs keep
 running. A channel disabled at an epoch start still gets the record and the
@@ -607,7 +611,8 @@ Resets
        since the release; reads give reset values
    * - ``CTRL.CORE_RESET`` 1
      - lanes, scheduler, time base, accumulation and loop state, valid bits;
-       stops measurement writes
+       stops measurement writes; the FIFO level reads 0 from the second core
+       cycle (release 1.5)
      - registers, hop table, crossings
      - one SPI frame; the FIFO is flushed in the first frame after the write
        that sets it

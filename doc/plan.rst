@@ -96,7 +96,11 @@ Crossings
      - ``ack_toggle`` through ``plr_sync``, ``rdata`` held
    * - measurement FIFO, ``clk``
      - ``spi_sck``
-     - two-port SRAM, Gray pointers synchronized each way
+     - two-port SRAM, Gray write pointer through ``plr_sync``
+   * - measurement FIFO read pointer, ``spi_sck``
+     - ``clk``
+     - Gray pointer through ``plr_sync``, not taken while ``core_clear`` is
+       set (from release 1.5)
    * - core reset, ``clk``
      - ``spi_sck``
      - ``core_clear`` through ``plr_sync`` in the FIFO's read side
@@ -155,7 +159,15 @@ at the next frame, and bits of the current word are never decoded as a command.
 
 The core reset flushes the measurement FIFO from the read side. In the first
 SPI frame that sees the synchronized ``core_clear``, the read pointer is set to
-the synchronized write pointer, so no stale word is sent. No result depends on
+the synchronized write pointer, so no stale word is sent. That jump changes
+several Gray bits at once, which a two-flop synchronizer per bit may capture
+half done. From release 1.5, the ``clk`` side therefore decodes its own Gray
+write pointer in place of the synchronized read pointer while ``core_clear``
+is set. The level reads 0, the empty status, from the second core cycle of
+the core reset, and the synchronized pointer is taken again only once the
+reset is cleared, at least one SPI word after the flush. Release 1.4 and
+earlier could show a wrong level and raise ``irq`` for one core cycle when
+the pointer's bits reached the synchronizer apart. No result depends on
 SRAM contents after a reset, because each loop-state entry and each
 accumulation entry has a valid bit in flip-flops and a channel's first update
 uses the host's initial values. The minimum length of each reset and the first
@@ -1189,6 +1201,100 @@ upper mesh and the clock trunk and no changed net. Before it edits anything
 the stage compares release 1.3's rebuilt DEF with a committed digest of its
 182,615 cells (``eco/release13_cells.digest``) and stops when they differ.
 
+Metal-only change (release 1.5)
+-------------------------------
+
+Release 1.5 mends the measurement FIFO's read pointer crossing (Clocks, modes
+and resets, above) on release 1.4's layout, again with release 1.3's spare
+cells alone and no cell added, removed, moved or resized. Each of the nine
+synchronized Gray read pointer bits takes a spare MUX2 between its
+synchronizer and the decode to binary, with the Gray write pointer's bit on
+the other input and a copy of ``core_clear`` on the select. The synchronizer's
+output keeps its scan connection. Muxing ahead of the decode keeps the long
+spare wires off the decode's ripple of eight XOR2 gates, whose every tap feeds
+a register.
+
+``eco/spare_picks.py --release 1.5`` wrote ``eco/eco5_picks.txt`` from release
+1.4's netlist and layout, with slow-corner slack from ``eco/metal_timing.tcl``
+on release 1.4's database, which extracts its own parasitics. It takes the top
+bit first, since its path runs through the whole decode. The select path runs
+through the decode too, so each MUX2 takes its select from the earliest copy
+of ``core_clear`` that a cell of drive 4 or more drives: ``net8813``
+(``sg13g2_buf_4`` right after the register) for bits 8 to 5, ``net8827``
+(``sg13g2_buf_8``) for bits 4 to 1 and ``net12537`` (``sg13g2_inv_4``) for
+bit 0. A copy is a net reached from the
+register through buffers and inverters only, since a gate whose other input
+is low only in rare states looks equal over random register states. The flag
+resets to 1, so its register holds the complement on the library's
+reset-to-0 flop, and a MUX2 on a complement copy takes its data inputs
+swapped. Such a strong net takes up to four spares and any other net two,
+within the fanout limit of 8. Slack is the worst through the synchronizer's
+output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Read pointer bit
+     - Spare
+     - Distance
+     - Slack before
+     - Cost
+   * - 8
+     - ``spare_x03_y11_mux2``
+     - 63 um
+     - 4.24 ns
+     - 0.72 ns
+   * - 7
+     - ``spare_x04_y11_mux2``
+     - 114 um
+     - 4.38 ns
+     - 0.72 ns
+   * - 6
+     - ``spare_x04_y10_mux2``
+     - 221 um
+     - 4.71 ns
+     - 1.06 ns
+   * - 5
+     - ``spare_x05_y11_mux2``
+     - 273 um
+     - 5.00 ns
+     - 1.31 ns
+   * - 4
+     - ``spare_x02_y10_mux2``
+     - 297 um
+     - 5.25 ns
+     - 1.43 ns
+   * - 3
+     - ``spare_x05_y10_mux2``
+     - 366 um
+     - 5.53 ns
+     - 1.76 ns
+   * - 2
+     - ``spare_x01_y10_mux2``
+     - 439 um
+     - 5.78 ns
+     - 2.11 ns
+   * - 1
+     - ``spare_x06_y11_mux2``
+     - 456 um
+     - 6.07 ns
+     - 2.19 ns
+   * - 0
+     - ``spare_x05_y09_mux2``
+     - 528 um
+     - 6.34 ns
+     - 2.53 ns
+
+The stage routes the 39 changed nets on Metal1 to Metal3: nine spare outputs,
+nine synchronized and nine write pointer bits, three ``core_clear`` copies and
+the nine groups' tie-low nets. Four of them ran on Metal4 and Metal5 before:
+read pointer bits 2 and 8, which also reach scan flops far away, and the
+``core_clear`` copies ``net8813`` and ``net8827``, which feed the flag's
+buffer tree. A net whose pins change is routed in whole, so those wires go,
+and the mask list is every layer from Metal1 to Metal5 with Via1 to Via4. TopVia1 to
+TopMetal2 do not change. The stage checks release 1.4's rebuilt DEF against
+``eco/release14_cells.digest``, whose cells equal release 1.3's.
+
 Sign-off
 --------
 
@@ -1208,6 +1314,8 @@ outline, placement, clock tree, base layers and the layers TopVia1 to
 TopMetal2, but not in logic, since its function changes. Its locked limits
 hold cells added, removed, moved and resized at 0 and the capture setup slack
 at 0 or more, and its goal holds the nets rerouted to the 16 changed nets.
+Release 1.5 is held the same way to release 1.4's final layout, with release
+1.4's limits, and its goal holds the nets rerouted to its 39 changed nets.
 
 .. list-table::
    :header-rows: 1
