@@ -916,7 +916,7 @@ one thing that software sees.
      - the old level until the flush crosses, then 0, and for one core cycle
        a wrong level when the read pointer's bits reach their synchronizer
        apart
-     - 0 from the second core cycle
+     - 0 within four core cycles
    * - ``irq`` from the level
      - as the level, so it can rise for one core cycle with nothing to read
      - low

@@ -611,8 +611,8 @@ Resets
        since the release; reads give reset values
    * - ``CTRL.CORE_RESET`` 1
      - lanes, scheduler, time base, accumulation and loop state, valid bits;
-       stops measurement writes; the FIFO level reads 0 from the second core
-       cycle (release 1.5)
+       stops measurement writes; the FIFO level reads 0 within four core
+       cycles (release 1.5)
      - registers, hop table, crossings
      - one SPI frame; the FIFO is flushed in the first frame after the write
        that sets it

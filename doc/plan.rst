@@ -163,8 +163,8 @@ the synchronized write pointer, so no stale word is sent. That jump changes
 several Gray bits at once, which a two-flop synchronizer per bit may capture
 half done. From release 1.5, the ``clk`` side therefore decodes its own Gray
 write pointer in place of the synchronized read pointer while ``core_clear``
-is set. The level reads 0, the empty status, from the second core cycle of
-the core reset, and the synchronized pointer is taken again only once the
+is set. The level reads 0, the empty status, within four core cycles of the
+core reset, and the synchronized pointer is taken again only once the
 reset is cleared, at least one SPI word after the flush. Release 1.4 and
 earlier could show a wrong level and raise ``irq`` for one core cycle when
 the pointer's bits reached the synchronizer apart. No result depends on
