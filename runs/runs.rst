@@ -209,3 +209,12 @@ Utilization is cell area over core area.
      - 0 (sign-off DRC 0)
      - 58.2%
      - ``signoff_eco4.rst``
+   * - release 1.5 run, metal-only change on release 1.4's layout
+     - ECO, GDS, sign-off
+     - 0.302
+     - 0
+     - 0.062
+     - 0
+     - 0 (sign-off DRC 0)
+     - 58.2%
+     - ``signoff_eco5.rst``

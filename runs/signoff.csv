@@ -89,3 +89,21 @@ plr_chip_eco4,setup_slack_ns,0.43061
 plr_chip_eco4,synth_cells,50680
 plr_chip_eco4,timed_endpoints,111288
 plr_chip_eco4,wire_length_um,4.54254e+06
+plr_chip_eco5,bench_channel_updates_per_sample,16
+plr_chip_eco5,bench_cycles_per_sample,4
+plr_chip_eco5,bench_nco_update_cycles,46
+plr_chip_eco5,bench_tracking_end_ns,875301
+plr_chip_eco5,bench_tracking_start_ns,495751
+plr_chip_eco5,cell_area_um2,1.3932e+06
+plr_chip_eco5,core_area_um2,3.18323e+06
+plr_chip_eco5,die_area_um2,6.2997e+06
+plr_chip_eco5,excepted_endpoints,28499
+plr_chip_eco5,exceptions,22
+plr_chip_eco5,hold_slack_ns,0.062136
+plr_chip_eco5,max_delays_ns,74.036
+plr_chip_eco5,period_ns,7.518
+plr_chip_eco5,power_mw,62.5956
+plr_chip_eco5,setup_slack_ns,0.302387
+plr_chip_eco5,synth_cells,50736
+plr_chip_eco5,timed_endpoints,111288
+plr_chip_eco5,wire_length_um,4.55319e+06
