@@ -227,3 +227,18 @@ sign-off slacks of all three modes at every corner to 0.1 ps, for example
 ``func`` setup 0.4306 ns and capture setup 6.6841 ns at the slow corner. The
 GDS carries release 1.3's fill on Metal4 to TopMetal2, shape for shape, and
 new fill on Metal1 to Metal3.
+
+Release 1.5
+-----------
+
+Release 1.5 is the metal-only change on release 1.4's layout, so its views
+are written from ``$(BUILD)/eco5/final`` with the SPEF of its own sign-off run
+(``$(SIGNOFF_OUT)/eco5_full``) into ``$(BUILD)/handoff_eco5``, with the same
+three SDC files. ``make handoff-release RELEASE=1.5`` makes that release's
+alone. The read-back finds 1,895 drivers without parasitics, nine fewer than
+release 1.4, since nine more spare outputs drive wires. After the release 1.5
+run the read-back passed, with the netlist and the run's SPEF giving the
+sign-off slacks of all three modes at every corner to 0.1 ps, for example
+``func`` setup 0.3024 ns and capture setup 6.6839 ns at the slow corner. The
+GDS takes release 1.4's fill on every layer that the change leaves alone and
+new fill on Metal1 to Metal5 (``scripts/eco_fill.py``).
