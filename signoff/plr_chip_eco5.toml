@@ -32,11 +32,12 @@ max = 39
 
 # Crossings in func
 # The read pointer steps one count a word. A flush jumps it to the write pointer, and is made only while
-# core_clear is set, when writes stop and the clk side holds the pointer that it took last.
+# core_clear is set. While core_clear is set the clk side decodes its own write pointer in place of the
+# synchronized read pointer.
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core.u_meas_fifo.rd_gray"]
-reason = "measurement FIFO read pointer in Gray code, synchronized into clk. It moves by more than one count only in a flush, which comes while core_clear is set, and the clk side holds its captured pointer, and with it the level and irq, while core_clear is set"
+reason = "measurement FIFO read pointer in Gray code, synchronized into clk. It moves by more than one count only in a flush, which happens only while core_clear is set. While core_clear is set the clk side decodes its own write pointer in place of the synchronized pointer, so the level reads 0 and full, level reached and irq follow from it. It takes the synchronized pointer again only after the flush has settled, at least one SPI word later"
 
 # Crossings in capture
 # The command searches the capture mode. Its single clock leaves one crossing, from the SPI select pin.
